@@ -1,0 +1,28 @@
+# Pool slice (hardened partition, eight instances of one abstract)
+kind = "block"
+kit = "asap7"
+cells = 68000
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.7407
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.025]
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+# 2.5% shared as 2.0% top and 0.5% slice
+[limits]
+ir_drop_pct = 0.5
+
+# idle figure on every macro; the Liberty's clock energy carries an access
+[power]
+macro_mw.fakeram_256x64 = 0.1
