@@ -1,0 +1,201 @@
+==========================
+Adularia-MPA design review
+==========================
+
+The plan was reviewed against the requirements by working concrete cases through it: ordinary
+operation, limits and mode changes, and the budgets. Each finding below has its failing case, and the
+plan was fixed. The rules that the fixes changed (the write lane, the register port and the resets)
+were then reviewed in the same way, which gave the cases S1 to S5. Bench runs are named by their
+``+test`` name, and layout runs by what they check.
+
+Review of the plan
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 14 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - Table 3 has one block, which port 0 looks up in every cycle. A write to table 3 meets a
+       lookup of that block at TX in every cycle and never issues, and the writes queued behind it
+       hold ``write_ready`` low for the whole pool.
+     - Serious
+     - A write that had waited 8 cycles took the block, and the displaced lookup returned valid with
+       hit and ECC flag low.
+     - ``hot_table``
+     - The 8-cycle limit is replaced by the rule of S1.
+   * - R2
+     - Inject value 2 with both flipped bits in the action pointer leaves the key intact and the
+       action pointer non-zero, so the old hit rule returned a hit with a wrong action pointer.
+     - Serious
+     - A hit needs a row without an uncorrectable error. Such a row returns hit low, action pointer
+       zero and the ECC flag high.
+     - ``ecc``
+     - Fixed
+   * - R3
+     - A request is raised at 0 ns and ``rst_n`` is low from 0.3 to 6.0 ns. The core leaves reset
+       at about 7.4 ns with the synchronised request still high, performs it, and the ``cfg_clk``
+       side then completes the transfer as having no effect.
+     - Serious
+     - After its reset, the core performs no request until it has seen the request low.
+     - ``core_reset``, ``reset_min``
+     - Fixed, and the rule is now carried by the ``blocked`` flag of S2.
+   * - R4
+     - At four slices, block 4 went to slice 4 mod 8, which does not exist, and so did half of the
+       blocks.
+     - Serious
+     - Block b lives in slice b mod ``NUM_SLICES`` as local block b div ``NUM_SLICES``.
+     - ``slices4``
+     - Fixed
+   * - R5
+     - The macro's Liberty charges its clock energy on every edge whatever the enable, so with only
+       the slice's entry gate all 16 macros of a busy slice toggle. The pool drew about 570 mW of
+       macro power against the 27 mW of the specification's figures, and the top's drop passed its
+       share.
+     - Serious
+     - A clock gate on each block's macros, enabled only when the block is addressed, and the idle
+       0.1 mW charged to every macro.
+     - Slice power and drop sign-off
+     - Fixed
+   * - R6
+     - Merging all eight slices at the north end brought every slice's 140 result bits up the spine,
+       about 1,424 wires between pairs 2 and 3 against about 1,200 tracks. Routed over the slices
+       instead, the result from ``u_slice0`` runs 450 um without repeaters, with a far-end slew of
+       about 336 ps against the 320 ps limit.
+     - Serious
+     - A merge chain through the stations, re-driven in each, so 140 wires run north.
+     - Top global-route congestion and electrical check on the result nets
+     - Fixed
+   * - R7
+     - Four lookups and a write on five blocks of one row put eight active macros in that row, 54%
+       more current than the even spread of 0.975 mW a macro that the slice's drop was judged on.
+     - Serious
+     - The project's own drop check puts 10 active macros at 1.5 mW in the positions farthest from
+       the feed points and holds the slice to 0.5%.
+     - Own clustered drop check
+     - Fixed
+   * - R8
+     - The slice's run was fed along every M5 strap while the top saw the slice's current enter at
+       the same pins, so the drop along the straps between the top's landing points counted in
+       neither level.
+     - Serious
+     - The top's grid lands on the slice's straps at a fixed pitch, and the slice's run is fed at
+       exactly those points.
+     - Slice drop with the top's landing points as sources
+     - Fixed
+   * - L1
+     - ``write_ready`` and ``reg_ack`` with a synchronous reset stayed high until the first edge
+       after the reset, so a port could accept a transfer while the logic behind it was in reset.
+     - Lesser
+     - Both were forced low by the reset synchroniser's output.
+     - ``core_reset``, ``reset_min``
+     - Superseded by S3
+   * - L2
+     - A slice whose reset register sits behind its clock gate kept its reset high when its clock
+       stopped after the reset.
+     - Lesser
+     - The top holds the slice's ``clock_enable`` high during reset and until the slice's reset
+       registers have cleared.
+     - ``core_reset``, ``both_resets``
+     - Fixed
+   * - L3
+     - A command written during a zero-fill had no defined outcome.
+     - Lesser
+     - The transfer is acknowledged only when the engine accepts the command.
+     - ``churn``, ``cfg_reset``
+     - Fixed
+   * - L4
+     - A lookup that loses a collision returns a result that looks like a real miss.
+     - Lesser
+     - None in the logic, because the single-port macros cannot serve both. The neighbours' rule
+       never to send one table to two ports in a cycle is stated, losses are counted, and the row
+       for the error log now travels in the record.
+     - ``collisions``, ``ecc``
+     - Fixed
+   * - L5
+     - The band between the slice's macro rows carries about 820 wires on M2 and M4, near 80% of its
+       capacity, and a block lane is over 75% dense.
+     - Lesser
+     - The band's height is derived from its wire count (Specification, section Floorplan).
+     - Slice global-route congestion
+     - Fixed
+   * - L6
+     - A clock gate whose test enable is held high passes no edge in the timer, so the shift paths
+       at the slice boundaries would go unrepaired.
+     - Lesser
+     - The flow's constraints leave ``scan_en`` free.
+     - Shift-mode timing at both levels
+     - Fixed
+
+Review of the changed rules
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 14 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - S1
+     - With the fix of R1, a table looked up in every cycle loses one lookup to each write that
+       has waited 8 cycles. The displaced lookup returns a miss for an entry that exists, and the
+       stage applies its miss action to that packet. A waiting write also still held back writes
+       to every other block for up to 8 cycles.
+     - Serious
+     - A write never displaces a lookup and waits, without limit, for a cycle in which its block is
+       not read. Order is kept within a block, writes to other blocks pass, buffered writes are
+       translated again every cycle, and the update engine must leave a block a free cycle.
+     - ``hot_table``
+     - Fixed
+   * - S2
+     - A core reset strikes during an append's register transfer. The plan's ``cfg_clk`` side
+       completes the transfer with read data zero and no effect, so the host receives ``reg_ack``
+       for a command that was never performed and takes the table to have grown.
+     - Serious
+     - The core's reset sets a ``blocked`` flag. The ``cfg_clk`` side drops its request, raises it
+       again once ``blocked`` has cleared, and acknowledges the host only on a real acknowledge.
+     - ``core_reset``, ``reset_min``
+     - Fixed
+   * - S3
+     - The plan forced ``write_ready`` and ``reg_ack`` low straight from the reset synchroniser's
+       output, which follows the pin at once. ``rst_n`` falling 100 ps before a ``clk`` edge moves
+       ``write_ready`` inside the update engine's input window, so the engine can count a write as
+       accepted that the core never stores. ``reg_ack``, forced by a reset of the other clock,
+       changes at any point of the ``cfg_clk`` cycle.
+     - Serious
+     - Both resets are synchronised on assertion and on release. ``write_ready`` is a flop that
+       falls at the edge at which the core's reset rises, and ``reg_ack`` comes straight from a
+       ``cfg_clk`` flop.
+     - ``reset_min``, ``core_reset``, ``cfg_reset``
+     - Fixed
+   * - S4
+     - ``cfg_rst_n`` strikes while an append waits for a running zero-fill. The ``cfg_clk`` side
+       forgets the transfer, but the ``clk`` side performs the append when the fill ends and raises
+       an acknowledge that a short reset lets the next transfer take as its own, with the old read
+       data.
+     - Serious
+     - A waiting command is cancelled when its request falls. The minimum length of ``cfg_rst_n``
+       is derived so that the ``clk`` side sees the request fall and the unreset synchronisers
+       settle before a new request (Specification, section Resets).
+     - ``cfg_reset``, ``reset_min``
+     - Fixed
+   * - S5
+     - The top counts each slice at its own run's power, which spreads the workload over all
+       slices. Four lookups and a write into one slice put its worst state under one part of the
+       top's grid, a peak that the averaged run does not show.
+     - Serious
+     - The top's drop is run with one slice at its worst-state power and the others idle, once for
+       each slice position, and each run is held to the top's 2.0% (Specification, section Power).
+     - Top drop runs with one hot slice in each position
+     - Not built yet. The rule is in the specification and the run is part of the power sign-off
+       plan.

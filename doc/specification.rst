@@ -1,0 +1,642 @@
+==========================
+Adularia-MPA specification
+==========================
+
+Adularia-MPA is the table-memory pool of one match-action stage. It holds 64 blocks of 256 rows of
+128 bits in eight pool slices. Each lookup's table and row are translated to a physical block through
+a descriptor array, and each of the four result ports returns hit, action pointer and ECC flag exactly
+12 cycles after its request. Tables grow and shrink one block at a time through commands on the
+register port, and an update engine writes entries through a valid/ready write port.
+
+The top level is ``mpa_pool``. The hardened partition is ``mpa_slice``, placed eight times from one
+abstract as ``u_slice0`` to ``u_slice7``. The design is built on ASAP7 for 1.35 GHz. The ports, their
+timing and the outcome of every meeting of requests are given in the Interface document.
+
+Rows and SEC-DED
+================
+
+A row holds the key in bits 87:0, the action pointer in bits 119:88 and the check byte in bits
+127:120. Bits 63:0 are stored in the low macro of a block and bits 127:64 in the high macro.
+
+The check byte is a Hamming code over the 120 data bits with an overall parity bit, so a single-bit
+error is corrected and a double-bit error is detected. Row bit j (0 to 119) is data bit d\ :sub:`j`.
+The codeword positions are numbered 1 to 127. Check bit c\ :sub:`i` (i = 0 to 6) stands at position
+2\ :sup:`i`, and the data bits fill the other positions in increasing order (d0 at 3, d1 at 5, d2 at
+6, d3 at 7, d4 at 9, and so on to d119 at 127).
+
+* c\ :sub:`i` is the XOR of every data bit whose position has bit i set.
+* c7 is the XOR of all 120 data bits and c0 to c6, so the 128 stored bits have even parity.
+* Row bits 126:120 hold c6 to c0, and row bit 127 holds c7.
+
+On a read, the syndrome s is the recomputed c0 to c6 XOR the stored ones, and the overall parity is
+the XOR of all 128 stored bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Syndrome and parity
+     - Outcome
+   * - s = 0, parity even
+     - Clean.
+   * - parity odd
+     - Single error, corrected. When s is a data position, that data bit is flipped back. When s is
+       0 (c7 itself) or a power of two (a check bit), the data are already clean.
+   * - s not 0, parity even
+     - Uncorrectable.
+
+A lookup hits when the row has no uncorrectable error, the corrected key equals the request key and
+the corrected action pointer is not zero. A hit returns the corrected action pointer. A miss returns
+action pointer zero, and an uncorrectable row returns hit low, action pointer zero and the ECC flag
+high. The all-zero row is a valid codeword with action pointer zero, so a zero-filled row never hits
+and a write with action pointer zero deletes an entry.
+
+Block mapping
+=============
+
+Each slice holds eight blocks, so capacity follows ``NUM_SLICES``: 64 blocks at eight slices and
+32 at four. Physical block b lives in slice b mod ``NUM_SLICES`` as local block b div
+``NUM_SLICES``, so consecutive allocations spread over the slices. ``NUM_SLICES`` is 8, and the RTL
+also maps correctly at 4 (set only by the four-slice simulation). Only the eight-slice floorplan is
+laid out. For example, block 9 is local block 1 of slice 1 at eight slices, and block 29 is local
+block 7 of slice 1 at four. At four slices an ordinal of 32 or more matches no block.
+
+Translation
+===========
+
+A 14-bit lookup row is split into the block's ordinal in its table (bits 13:8) and the row in the
+block (bits 7:0). A lookup matches block b when b is LIVE, its table is the lookup's table and its
+ordinal is the lookup's ordinal. At most one block can match. Only LIVE blocks take part, so a lookup
+past the table's length, or into a block that is still filling, matches nothing and returns a miss at
+the fixed latency.
+
+Lookup pipeline
+===============
+
+A request sampled at rising edge n is driven on the result port after edge n+11 and sampled by the
+neighbouring unit at edge n+12. Each stage below is one register stage, and stage k loads at edge
+n+k-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 24 52
+
+   * - Stage
+     - Loads at
+     - Place
+     - Work
+   * - 1 IN
+     - n
+     - top, mid-south
+     - Request registers
+   * - 2 TM
+     - n+1
+     - top, south spine
+     - Compare of table and ordinal with the 64 descriptors, one-hot match per lookup and per
+       buffered write
+   * - 3 TX
+     - n+2
+     - top, south spine
+     - Block encode, collisions, write-lane arbitration, per-slice valids and clock enables
+   * - 4 SP
+     - n+3
+     - station beside each pair
+     - Copy of the bundle for the pair
+   * - 5 PI
+     - n+4
+     - slice, spine edge
+     - Slice input port registers
+   * - 6 MA
+     - n+5
+     - slice, block lane
+     - The macros latch address, enable and write data (the steering from PI is combinational)
+   * - 7 MR
+     - n+6
+     - slice, block lane
+     - Read data captured beside the macros
+   * - 8 EC
+     - n+7
+     - slice, block lane
+     - Syndrome
+   * - 9 CK
+     - n+8
+     - slice, block lane
+     - Correction, key compare, block result
+   * - 10 PS
+     - n+9
+     - slice, spine edge
+     - Per-port select of the block results, slice output registers
+   * - 11 RM
+     - n+10
+     - stations and north spine
+     - Merge chain through the stations, registered at the north end
+   * - 12 OUT
+     - n+11
+     - top, mid-north
+     - Result registers
+
+Entry writes and zero-fill writes use the same TX, SP, PI and MA stages as lookups, so their order
+at the macros is their order at TX.
+
+The key travels beside its lookup from PI to CK. The result's valid comes from the top's record,
+which runs from TX to OUT with the slice, block and row of each lookup. Every lookup sampled with
+valid high while the core is out of reset therefore returns one result, whether it hits,
+misses, loses a collision or matches no block.
+
+The results merge on their way north. For each port, the station of pair 0 selects its west or east
+slice, and each later station selects its west slice, its east slice or the merge arriving from the
+south, as the record says. The chain is re-driven in each station and registered at the north end,
+so only 140 wires run the spine's length. The select comes from the record rather than an OR of the
+slices, because a gated slice holds its last outputs.
+
+Collisions
+==========
+
+Two or more lookups sampled at the same edge that match the same block cannot all be served,
+because the macros are single-port. The lowest-numbered port is served. Every other port returns
+valid with hit, action pointer and ECC flag low, and each counts once in ``COLLISION_COUNT``.
+Lookups to distinct tables never collide, so the neighbouring units must never send one table to two
+ports in one cycle.
+
+Allocation
+==========
+
+A block is FREE, FILLING or LIVE. For each block the descriptors hold its state, table, ordinal and
+successor, and for each table its head, tail and length (0 to 64). After reset the free list holds
+blocks 0 to 63 in order. The free list is first in, first out.
+
+You start a command by writing ``COMMAND`` (see Register map). The engine runs one command at a
+time and accepts a command only when it is idle. Let a be the edge at which the engine accepts it.
+
+Append on table t pops the head of the free list and marks that block FILLING with ordinal
+length(t). Zero write i (row i, all 128 bits zero) is at TX at edge a+1+i, so the last one is at TX
+at edge a+256. The block is committed at edge a+257, as the last zero write leaves TX. At the commit
+the block is linked after the tail (or becomes the head), the tail and length move and the block
+turns LIVE. A lookup sampled at edge a+257 or later sees the block. Because writes and lookups take
+the same stages from TX to the macros, such a lookup reaches the macros after the last zero write.
+
+Release on table t turns the tail block FREE at edge a, so a lookup sampled at edge a or later
+misses. The length drops by one, and the new tail is the LIVE block of table t with ordinal
+length(t)-2 before the release (the table becomes empty at length 0). The engine then holds the
+block for 16 cycles and pushes it on the tail of the free list at edge a+16. The last lookup that
+translated to the block was sampled at edge a-1 and has returned by edge a+11, so the block is never
+reissued while a lookup to it is in flight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Command
+     - Busy after edge a until
+     - Next command accepted at
+   * - Append
+     - edge a+257 (commit)
+     - a+258 at the earliest
+   * - Release
+     - edge a+16 (push)
+     - a+17 at the earliest
+   * - Either, with an error
+     - not busy
+     - a+1 at the earliest
+
+Append with an empty free list (result 1) and release of an empty table (result 2) change nothing.
+
+Write lane
+==========
+
+The write port carries table, row, key, action pointer and inject, 142 bits in all. An accepted write
+is encoded on entry. Inject value 1 then flips the row bit at ``INJECT_POSITION`` [6:0], value 2
+flips that bit and the bit at ``INJECT_POSITION`` [14:8], and value 3 acts as 0. The position is
+taken when the write is accepted. The write joins a buffer of four entries.
+
+Every cycle, each buffered write is translated again against the LIVE descriptors, so it never lands
+in a block released while it waited. A write accepted at edge k is first translated at edge k+1 and
+can first issue at TX at edge k+2. At each TX edge the following apply:
+
+#. A zero-fill write takes the lane whenever the engine is filling, so no entry write issues during
+   the 256 cycles of a fill.
+#. A buffered write whose translation found no LIVE block leaves the buffer and counts once in
+   ``DROPPED_WRITE_COUNT``. Any number can be dropped in one cycle, whether or not the lane is free.
+#. Otherwise a buffered write may issue when no lookup at TX in that cycle reads its block and no
+   older buffered write targets the same block. The oldest such write issues, and at most one
+   issues per cycle.
+
+A write never displaces a lookup and has no wait limit. A write whose block is read in every cycle
+waits until a cycle without such a lookup, while writes to other blocks pass it. Order is kept
+within a block, so two writes to one row land in the order in which they were accepted. Writes to
+different blocks can land out of order.
+
+``write_ready`` is a register. It is high in the cycle after edge e when the core's reset is not
+asserted in that cycle and the buffer held at most two writes before edge e. The buffer can then take the
+write of the next edge, so it never overflows, and four writes to a busy block fill it and hold
+``write_ready`` low.
+
+A write that issued before its block was released can still land in that block. This is harmless,
+because a reissued block is zero-filled before it turns LIVE again.
+
+Register port
+=============
+
+The register port runs on ``cfg_clk``. Its ``cfg_clk`` side registers a host transfer and raises a
+level request toward ``clk``. The ``clk`` side samples the request through a two-flop synchroniser,
+performs the transfer, and raises a level acknowledge with the read data held. The acknowledge
+returns through a two-flop synchroniser in ``cfg_clk``. Each side holds its level until it has seen
+the other's (four-phase). Address, write flag, write data and read data cross as held data qualified
+by the synchronised levels, and none of them is reset.
+
+* The ``cfg_clk`` side starts a transfer only when it sees acknowledge low and ``blocked`` low. On
+  seeing acknowledge high it raises ``reg_ack`` for one cycle with ``reg_rdata``, both straight from
+  ``cfg_clk`` flops, and drops the request.
+* The ``clk`` side performs a register read or write at the first edge at which it sees the request
+  high. A write to ``COMMAND`` is performed only when the engine accepts it. If the synchronised
+  request falls before that, the waiting command is cancelled with no effect and no acknowledge. A
+  command once accepted runs to its end.
+
+The ``clk`` side has a ``blocked`` flag, which the core reset sets and which clears when the ``clk``
+side sees the synchronised request low. While blocked it performs nothing and keeps acknowledge low.
+The flag reaches the ``cfg_clk`` side through a two-flop synchroniser.
+
+A transfer in progress whose request is up while the ``cfg_clk`` side sees ``blocked`` high and
+acknowledge low drops its request. It raises it again once it sees ``blocked`` and acknowledge both
+low. If it sees acknowledge high before that, the transfer is complete and is acknowledged to the
+host as usual. This last rule is needed because the ``cfg_clk`` side can see a ``blocked`` that the
+``clk`` side has already cleared, after the ``clk`` side has performed the request. The acknowledge
+is then still high when the ``cfg_clk`` side samples it, because the ``clk`` side raises it within
+four ``clk`` cycles of seeing the request, less than one ``cfg_clk`` period, and drops it only after
+seeing the request low. Raising the request again would perform the transfer twice.
+
+The host's transfer is therefore acknowledged only on a real acknowledge, and an acknowledged
+command has always taken effect. A transfer that was performed just before a core reset can still be
+acknowledged, and its effect is then cleared with the rest of the core.
+
+Register map
+============
+
+Addresses are word addresses of 32-bit registers. Unmapped addresses read 0, and writes to them and
+to read-only registers are ignored. Fields not listed read 0. A counter marked WC is cleared by a
+write of any value, and a count in the same cycle as the clear may be kept or lost. Counters saturate
+at 0xFFFF_FFFF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 22 9 14 40
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x4D50_4101
+     -
+   * - 0x0001
+     - ``CONFIG``
+     - RO
+     - 0x0040_4008
+     - [7:0] ``NUM_SLICES``, [15:8] blocks (64), [23:16] tables (64)
+   * - 0x0002
+     - ``COMMAND``
+     - WO
+     - 0
+     - [5:0] table, [8] operation (0 append, 1 release). A write starts the command. A read returns
+       the last accepted command.
+   * - 0x0003
+     - ``COMMAND_STATUS``
+     - RO
+     - 0
+     - [0] busy, [9:8] last result (0 done, 1 no free block, 2 table empty), [21:16] block of the
+       last command (0 after an error)
+   * - 0x0004
+     - ``FREE_COUNT``
+     - RO
+     - 64
+     - [6:0] blocks on the free list
+   * - 0x0006
+     - ``INJECT_POSITION``
+     - RW
+     - 0x0000_0100
+     - [6:0] first flipped row bit, [14:8] second flipped row bit
+   * - 0x0010
+     - ``CORRECTED_COUNT``
+     - WC
+     - 0
+     - Served lookups that read a row with a corrected single error
+   * - 0x0011
+     - ``UNCORRECTABLE_COUNT``
+     - WC
+     - 0
+     - Served lookups that read an uncorrectable row
+   * - 0x0012
+     - ``LAST_UNCORRECTABLE``
+     - RO
+     - 0
+     - [31] valid, [21:16] block, [7:0] row of the latest uncorrectable read (the lowest port's when
+       several fall in one cycle)
+   * - 0x0013
+     - ``COLLISION_COUNT``
+     - WC
+     - 0
+     - Lookups that lost a collision
+   * - 0x0014
+     - ``DROPPED_WRITE_COUNT``
+     - WC
+     - 0
+     - Buffered writes dropped because they matched no LIVE block
+   * - 0x0100 + t
+     - ``TABLE`` t (0 to 63)
+     - RO
+     - 0
+     - [5:0] head, [13:8] tail, [22:16] length
+   * - 0x0200 + b
+     - ``BLOCK`` b (0 to 63)
+     - RO
+     - 0
+     - [1:0] state (0 FREE, 1 FILLING, 2 LIVE), [13:8] table, [21:16] ordinal, [29:24] successor
+
+``CONFIG`` reads 0x0040_4004 at four slices. When a table is empty, its head and tail may read any
+value. A block's table and ordinal have meaning only while it is FILLING or LIVE, and its successor
+only while it is LIVE and not the tail of its table. A FREE block that is in its hold-off is not
+counted in ``FREE_COUNT``.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - Clock
+     - Period, func
+     - Period, shift
+     - Registers
+   * - ``clk``
+     - 740 ps
+     - 10 ns
+     - Everything but the register port's ``cfg_clk`` side
+   * - ``cfg_clk``
+     - 5 ns
+     - 10 ns
+     - The register port's ``cfg_clk`` side, asynchronous to ``clk``
+
+The modes are func (``scan_en`` low) and shift (``scan_en`` high, both clocks at 100 MHz). The
+constraints use 740 ps, slightly faster than 1.35 GHz. The setup uncertainty is 25 ps and the hold
+uncertainty 10 ps. On-chip variation is 5% on cells and nets and 10% on the macros, which have only a
+typical view. Paths between the clocks pass only through the synchronisers and the held data of the
+register port, and are bounded in the constraints rather than timed as synchronous paths.
+
+Resets
+======
+
+``rst_n`` resets the core (everything in ``clk``) and ``cfg_rst_n`` the register port's ``cfg_clk``
+side. Each is sampled like data by a two-flop synchroniser in its own clock, without an asynchronous
+clear, so both its assertion and its release take effect on a clock edge. No register has an
+asynchronous reset, because ASAP7's scan flops have none. The slices get ``reset`` through a flop in
+their station and register it once more before use.
+
+Core reset alone
+----------------
+
+Let edge A be the first ``clk`` edge at which the synchroniser samples ``rst_n`` low. The core's
+reset is asserted after edge A+1, and the core's registers load their reset values at edge A+2 and
+at every later edge while it lasts.
+
+* The descriptors, the free list (blocks 0 to 63 in order), the engine, the write buffer, the
+  pipeline valids and the record, the counters, ``LAST_UNCORRECTABLE``, ``COMMAND``,
+  ``COMMAND_STATUS`` and ``INJECT_POSITION`` return to their reset values. Every table is empty.
+* ``write_ready`` falls at edge A+1, so no write is accepted while the reset is asserted.
+* Lookups are ignored, and lookups and writes in flight are discarded (see the Interface document,
+  section Resets).
+* ``blocked`` is set and the acknowledge is cleared. A command waiting for the engine is dropped
+  with the rest of the ``clk`` side, and the ``cfg_clk`` side raises its request again after the
+  reset.
+* The macros are not reset. Their stale contents are harmless, because every block is zero-filled
+  before it turns LIVE.
+* The top holds every slice's ``clock_enable`` high during the reset and after it (see Clock
+  gating), so each slice's own reset flop can both rise and fall.
+
+The ``cfg_clk`` side keeps running. The core leaves reset one edge after the synchroniser samples
+``rst_n`` high again.
+
+Register port reset alone
+-------------------------
+
+Let edge C be the first ``cfg_clk`` edge at which the synchroniser samples ``cfg_rst_n`` low. The
+``cfg_clk`` side's registers load their reset values at edge C+2 and at every later edge while the
+reset lasts, so the request falls and ``reg_ack`` is low. The core keeps running lookups, writes and
+any accepted command undisturbed.
+
+* A command waiting for the engine is cancelled when the ``clk`` side sees the request fall. It has
+  no effect and no acknowledge.
+* A command already accepted completes, and its acknowledge is lost.
+* A register read or write that the ``clk`` side has already performed keeps its effect, and its
+  acknowledge is lost.
+
+Both resets together
+--------------------
+
+Each reset has its own effect as above, and the order in which they are asserted or released is
+free. The ``clk`` side clears ``blocked`` once it is out of reset and sees the request low, which the
+``cfg_clk`` reset ensures. The first transfer after both is the later of the two rules in the
+Interface document, section Resets.
+
+Minimum length of rst_n
+-----------------------
+
+The minimum is derived from the synchroniser, the slices' reset path, the clock enables, the
+pipeline and the register port's handshake.
+
+#. Each edge at which the synchroniser samples ``rst_n`` low gives one edge of core reset, two edges
+   later. A pin that changes inside an edge's setup and hold window may be taken at that edge or at
+   the next.
+#. The top's registers clear from edge A+2. The station's reset flop follows at edge A+2, the
+   slice's own reset flop at A+3, and the slice's registers clear from edge A+4.
+#. The pool counts as reset only when the slices' registers have cleared while the top is still
+   held, so that no slice clears after the top has started new work. The core reset must therefore
+   cover edges A+2, A+3 and A+4, which takes three consecutive low samples.
+#. The slice's ``clock_enable`` is raised from the same core reset and held after it,
+   so the slice's gate passes every edge from A+3 until the slice's reset flop has fallen. This adds
+   nothing to the length.
+#. Every valid register of the 12 stages and the record has a reset, and the result's valid comes
+   from the top's record. The reset need not last the pipeline's depth.
+#. ``blocked`` is set at the first reset edge and holds until the ``clk`` side sees the request low,
+   so the ``cfg_clk`` side learns of the reset however short it is. The ``cfg_clk`` period does not
+   enter the minimum.
+
+Three sampled edges, plus one period for the edge that may fall inside the window, give a minimum of
+**4** ``clk`` **cycles** (2.96 ns at 740 ps) for a pin driven without relation to ``clk``.
+
+Minimum length of cfg_rst_n
+---------------------------
+
+#. The request falls after edge C+2. The ``clk`` side sees it low within three ``clk`` edges (two
+   synchroniser flops and the edge that acts), which is 2.2 ns and less than one ``cfg_clk`` period.
+   It then cancels a waiting command, or drops an acknowledge one edge later. An acknowledge is
+   therefore low before edge C+3 and stays low, even one raised by a command accepted just before
+   the ``clk`` side saw the request fall. This needs a ``cfg_clk`` period longer than four ``clk``
+   periods with the synchroniser's margins (5 ns against 2.96 ns).
+#. The acknowledge and ``blocked`` synchronisers on the ``cfg_clk`` side have no reset. At edge j
+   the ``cfg_clk`` side acts on the value sampled at edge j-2. A new request must not be raised on a
+   view that shows acknowledge low while an old acknowledge is still to be sampled, or the new
+   transfer would take the old acknowledge and read data.
+#. A view taken from edge C+2 or later is safe. If it shows the acknowledge high, the ``cfg_clk``
+   side waits for it to fall. If it shows it low, no old acknowledge can be sampled later, by step 1.
+   The first edge out of reset must therefore be C+4 or later, which takes two consecutive low
+   samples (clearing edges C+2 and C+3).
+#. The request is then low for at least two ``cfg_clk`` periods (10 ns), far longer than the ``clk``
+   side needs to see it fall.
+
+Two sampled edges, plus one period for the edge that may fall inside the window, give a minimum of
+**3** ``cfg_clk`` **cycles** (15 ns). With exactly two sampled edges, the view at the first edge out
+of reset can still show an old acknowledge high, and the first transfer then starts one edge later.
+
+Clock gating
+============
+
+Each slice has a clock gate (``mpa_clock_gate``) at its clock entry, with its test enable on
+``scan_en``. Its enable is the slice's ``clock_enable``, driven from a station flop. The top raises
+it in every cycle in which a lookup or write is in or entering the slice's stages (PI to PS), until
+the slice has drained, and during reset and for 3 cycles after. The gate's enable is launched later
+than the gate's clock arrives and must meet the gating check with that loss.
+
+Inside the slice, each block lane has a second gate on its two macros, enabled only in the cycles in
+which a lookup or the write at PI addresses that block. The macro's Liberty charges 1.345 pJ on each
+rising and each falling clock edge whether or not the macro is enabled, which is 3.6 mW for a macro
+clocked at 1.35 GHz, so an ungated macro costs nearly as much as a busy one.
+
+Pipeline registers load only with valid data and descriptors only on commands, so synthesis infers
+enable gates at both levels. With no traffic, the top's clock tree, the gates and leakage remain,
+and the standard-cell power must stay within 15% of its full-load figure.
+
+Floorplan
+=========
+
+The main sizes follow from the macro, the lane channel, the band's wire count and the top's logic.
+The macro ``fakeram_256x64`` is 16.72 by 42 um with all its pins on one 42 um edge on M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Item
+     - Size
+     - Derivation
+   * - Block
+     - 47.4 by 42 um
+     - Two macros with their pin edges facing across a 14 um channel that holds the block lane and
+       about five hold buffers per macro input (2 x 16.72 + 14). The western macro is mirrored.
+   * - Band between rows
+     - 22 um
+     - About 820 wires (lookup and write lanes east, block results west) on M2 and M4. M2 gives
+       7 tracks per 0.27 um row (25.9 per um) and M4 one per 48 nm (20.8 per um), 46.7 tracks per
+       um together. At 80% use, 820 / 0.8 / 46.7 = 21.9 um, which is 81 rows.
+   * - Slice width
+     - 230 um
+     - A port region of 40 um at the spine edge plus four blocks (40 + 4 x 47.4 = 229.6).
+   * - Slice height
+     - 115 um
+     - Two macro rows and the band (2 x 42 + 22 = 106) plus 4.5 um at the north and south edges for
+       the macros' keep-out and the end of the power straps.
+   * - Spine
+     - 44 um
+     - The top's own 30,000 cells at about 0.15 um\ :sup:`2` each (estimate) and 60% density take
+       about 7,500 um\ :sup:`2`, which a 44 um spine holds in its southern 170 um beside pair 0. The
+       560-bit request bundle then uses 35% of the spine's 1,600 tracks on M5 and M7.
+   * - Outline width
+     - 510 um
+     - Two slices and the spine (2 x 230 + 44 = 504) plus 3 um at the east and west edges.
+   * - Outline height
+     - 500 um
+     - Four pairs and three channels of 10 um (4 x 115 + 30 = 490) plus 5 um at the north and south
+       edges. The aspect is 1.02, within 0.9 to 1.1.
+
+A 44 um spine runs south to north through the centre. Pair j (0 in the south to 3 in the north)
+holds ``u_slice(2j)`` on the west and ``u_slice(2j+1)`` on the east. The west slices are mirrored
+(MY), so all eight put their pins on the spine. The 10 um channels between pairs hold no logic,
+within the 12 um limit for plain channels. Requests, writes, the register port, clocks, resets and
+scan pins enter on the south edge within about 60 um of its centre, and results leave from the
+centre of the north edge.
+
+In the spine, the input registers, translation, descriptors, allocation engine, write path and
+register port fill the southern part, a station stands beside each pair at its mid-height, and the
+result registers stand at the north end. The request bundle runs north in the spine on M5 and M7.
+Between stations, the result chain runs north on M6 and M7 over the slices beside the spine. The top
+routes signals up to M7, and its grid runs on M8 and M9.
+
+A slice holds two rows of four blocks, with the band between them and the port region (port
+registers, key delay, result select and entry gate) at the spine edge. The slice starts at 62%
+utilization, routes on M1 to M5, and has its supply pins on M5 straps that also cross the macros'
+M4 supply pins.
+
+Power
+=====
+
+The static drop limit of 2.5% is divided into 2.0% for the top and 0.5% for a slice, because the drops
+of the two levels add. At the typical 0.7 V these are 14 mV and 3.5 mV.
+
+The top's grid is fed from M9. For the drop analysis, the feed points stand on the M9 straps at the
+chip's bump sites, taken as a 50 um pitch for each rail under 16 um pads, and each rail's M9 straps
+are placed so that one runs under every pad of that rail. The 510 by 500 um outline then has about
+100 feed points per rail, and no point of the die is more than 35 um (half the diagonal of a 50 um
+cell) from one. The top's grid lands on the slice's M5 straps through M6 straps at a fixed pitch
+over the slices, and the slice's own run is fed at exactly those landing points. The drop along the
+M5 straps between landing points therefore counts in the slice's share.
+
+Every macro is charged its idle 0.1 mW, and an accessed macro also carries the Liberty's clock
+energy of 3.6 mW. This is above the 1.5 mW active estimate, so the sign-off figure is conservative.
+A slice can see at most four lookups and one write in a cycle, which is five blocks, so its worst
+steady state has 10 of its 16 macros active.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Slice state
+     - Macro power
+     - Current at 0.7 V
+   * - Worst state, Liberty clock energy
+     - 10 x 3.6 + 16 x 0.1 = 37.6 mW
+     - 54 mA
+   * - Worst state, estimates
+     - 10 x 1.5 + 6 x 0.1 = 15.6 mW
+     - 22 mA
+
+The project's own drop check puts the 10 active macros at 1.5 mW in the positions farthest from the
+feed points and holds the slice to 0.5%. The top counts each slice at its own run's power.
+
+The top's drop is also run with one slice at its worst-state power and the other seven idle, once
+for each of the eight slice positions, and each run is held to the top's 2.0%. A slice whose traffic
+is concentrated draws far more than its average, and the averaged run cannot show that peak under
+the top's grid. These runs are part of the power sign-off plan and are not built yet.
+
+Scan
+====
+
+Every register except the reset and crossing synchronisers is a mux-D scan flop, swapped after the
+floorplan and stitched by location after global placement. Each chain stays in one clock domain, no
+chain ends on a synchroniser's first stage, and no chain reaches 3,000 flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Level
+     - Chains
+     - Derivation
+   * - ``mpa_slice``
+     - 4
+     - About 4,600 flops (estimate from the stage registers), so about 1,150 a chain. Two slice
+       chains fit one top chain with room to spare (2,300).
+   * - ``mpa_pool``
+     - 24
+     - Chains 0 to 22 are ``clk`` chains that pass through the slices' 32 chains and take the top's
+       own 9,100 flops (estimate), about 2,000 flops each. Chain 23 holds the ``cfg_clk`` side of the
+       register port.
+
+A slice brings its chains out on ``scan_in[3:0]`` and ``scan_out[3:0]``, and the top stitches them
+into its own chains on ``scan_in[23:0]`` and ``scan_out[23:0]``. In the RTL the scan outputs are tied
+to 0 and the scan inputs are unused at both levels, because the flow stitches the chains.
+``scan_en`` drives the test enable of every clock gate. The flow's constraints leave ``scan_en``
+free, because a gate whose test enable is held high passes no edge in the timer, and the shift paths
+at the slice boundaries would go unrepaired.
