@@ -1,0 +1,132 @@
+# Adularia-MPA build
+
+include tools/tools.mk
+
+BUILD := build
+FLOW_COMMON := flow/common/open.tcl flow/common/platform.tcl
+
+.PHONY: FORCE
+FORCE:
+
+# Content stamps
+# A stage is redone when the content of its inputs or its command line changes, not their dates. Its
+# stamp holds a hash of both and is rewritten only when that hash changes, so a stage whose inputs
+# were rebuilt to the same bytes stays as it is.
+define refresh_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(basename $(@F)) changed"; fi
+endef
+
+# RTL file list of a design description, without simulation models
+design_files = $(filter-out tb/%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
+
+# Synthesis of a level: $(1) design
+define synthesis
+$(BUILD)/$(1)/1_synth.stamp: $$($(1)_RTL) $(SYNTH_SCRIPT) flow/common/platform.tcl $$($(1)_SDC) FORCE
+	$$(call refresh_stamp,$$(SYNTH_RUN))
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.stamp
+	@echo "Synthesizing $(1)"
+	@DESIGN=$(1) RTL_FILES="$$($(1)_RTL)" SDC_FILE=$$($(1)_FLOW_SDC) OUT_DIR=$(BUILD)/$(1) \
+	  $$(SYNTH_RUN) > $(BUILD)/$(1)/1_synth.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/1_synth.log; exit 1; }
+	@grep -h "^cells\|^registers\|^worst slack" $(BUILD)/$(1)/1_synth.results.txt
+endef
+
+# Layout stage of a level: $(1) design, $(2) stage, $(3) script, $(4) input database or netlist,
+# $(5) further scripts that the stage reads
+define layout_stage
+$(BUILD)/$(1)/$(2).stamp: $(4) $(3) $(5) $(FLOW_COMMON) $$($(1)_FLOW)/settings.tcl $$($(1)_SDC) FORCE
+	$$(call refresh_stamp,$$(PNR_RUN) $(3))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+	@echo "Running $(2) of $(1)"
+	@mkdir -p $(BUILD)/$(1)/reports
+	@LEVEL_DIR=$$($(1)_FLOW) DESIGN=$(1) SDC_FILE=$$($(1)_FLOW_SDC) CORNER=SS \
+	  STAGE_IN=$(4) STAGE_OUT=$(BUILD)/$(1)/$(2) REPORTS_DIR=$(BUILD)/$(1)/reports \
+	  $$(PNR_RUN) $(3) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -n 20 $(BUILD)/$(1)/$(2).log; exit 1; }
+
+$(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).odb ;
+endef
+
+# Abstract of a hardened level: $(1) design, $(2) database
+# The timing views are written one corner a session, from the functional constraints without driving
+# cells (which would count in every arc) and with scan_en free (so the shift arcs stay).
+define abstract
+$(BUILD)/$(1)/abstract.sdc: constraints/$(1).func.sdc
+	@mkdir -p $$(@D)
+	sed -e '/set_driving_cell/d' -e '/set_case_analysis/d' $$< > $$@
+
+$(BUILD)/$(1)/abstract.stamp: $(2) $(BUILD)/$(1)/abstract.sdc flow/common/abstract.tcl $(FLOW_COMMON) FORCE
+	$$(call refresh_stamp,$$(PNR_RUN) flow/common/abstract.tcl)
+
+$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/abstract.stamp
+	@echo "Writing the abstract of $(1)"
+	@for corner in SS TT FF; do \
+	  LEVEL_DIR=$$($(1)_FLOW) DESIGN=$(1) SDC_FILE=$(BUILD)/$(1)/abstract.sdc CORNER=$$$$corner \
+	  STAGE_IN=$(2) STAGE_OUT=$(BUILD)/$(1)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports \
+	  $$(PNR_RUN) flow/common/abstract.tcl > $(BUILD)/$(1)/abstract_$$$$corner.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/abstract_$$$$corner.log; exit 1; }; \
+	done
+
+$(BUILD)/$(1)/$(1)_SS.lib $(BUILD)/$(1)/$(1)_TT.lib $(BUILD)/$(1)/$(1)_FF.lib: $(BUILD)/$(1)/$(1).lef ;
+endef
+
+# Pool slice
+# A level names its layout folder, its layout SDC, all its SDC files and its RTL, then calls the
+# rules above for each stage.
+mpa_slice_FLOW := flow/slice
+mpa_slice_DESIGN_JSON ?= designs/mpa_slice.json
+mpa_slice_FLOW_SDC := constraints/mpa_slice.flow.sdc
+mpa_slice_SDC := constraints/mpa_slice.func.sdc constraints/mpa_slice.shift.sdc $(mpa_slice_FLOW_SDC)
+mpa_slice_RTL := $(if $(wildcard $(mpa_slice_DESIGN_JSON)),$(call design_files,$(mpa_slice_DESIGN_JSON)),$(mpa_slice_DESIGN_JSON))
+SLICE := $(BUILD)/mpa_slice
+
+$(eval $(call synthesis,mpa_slice))
+$(eval $(call layout_stage,mpa_slice,2_floorplan,flow/slice/2_floorplan.tcl,$(SLICE)/1_synth.v))
+$(eval $(call layout_stage,mpa_slice,3_pdn,flow/slice/3_pdn.tcl,$(SLICE)/2_floorplan.odb))
+$(eval $(call layout_stage,mpa_slice,4_scan,flow/common/4_scan.tcl,$(SLICE)/3_pdn.odb))
+$(eval $(call layout_stage,mpa_slice,5_gpl,flow/common/5_gpl.tcl,$(SLICE)/4_scan.odb,flow/slice/regions.tcl))
+$(eval $(call layout_stage,mpa_slice,6_stitch,flow/common/6_stitch.tcl,$(SLICE)/5_gpl.odb))
+$(eval $(call layout_stage,mpa_slice,7_dpl,flow/common/7_dpl.tcl,$(SLICE)/6_stitch.odb))
+$(eval $(call abstract,mpa_slice,$(SLICE)/7_dpl.odb))
+
+.PHONY: slice slice-synth slice-floorplan slice-pdn slice-scan slice-gpl slice-stitch slice-dpl
+.PHONY: slice-abstract slice-early slice-picture
+slice: slice-dpl slice-abstract
+slice-synth: $(SLICE)/1_synth.v
+slice-floorplan: $(SLICE)/2_floorplan.odb
+slice-pdn: $(SLICE)/3_pdn.odb
+slice-scan: $(SLICE)/4_scan.odb
+slice-gpl: $(SLICE)/5_gpl.odb
+slice-stitch: $(SLICE)/6_stitch.odb
+slice-dpl: $(SLICE)/7_dpl.odb
+slice-abstract: $(SLICE)/mpa_slice.lef
+
+# Constraints and taps of the placed slice
+slice-early: $(SLICE)/7_dpl.def
+	$(SIGNOFF) run signoff/mpa_slice.toml --early $(SLICE)/7_dpl.def --out $(SLICE)/signoff_early
+
+slice-picture: $(SLICE)/7_dpl.def
+	PICTURE_DEF=$(SLICE)/7_dpl.def PICTURE_PNG=$(abspath $(SLICE)/7_dpl.png) \
+	  $(PICTURE_RUN) flow/common/picture.tcl > $(SLICE)/picture.log 2>&1
+
+# Floorplan and scan check
+# The placed slice must pass, and the damaged case must fail each check that it breaks.
+.PHONY: check-floorplan
+check-floorplan: $(SLICE)/7_dpl.def
+	python3 scripts/check_floorplan.py --settings flow/slice/settings.tcl \
+	  --limits signoff/mpa_slice.limits.toml --def $(SLICE)/7_dpl.def
+	python3 scripts/check_floorplan.py --settings flow/slice/settings.tcl \
+	  --limits signoff/mpa_slice.limits.toml --def tests/cases/floorplan_damaged.def \
+	  --expect-failure macros,keepouts,pins,layers,chains
+
+# Targets of other parts of the project
+# Each of these takes prerequisites and recipes from the makefiles that are included below.
+.PHONY: model bench check ci
+model::
+bench::
+check:: check-floorplan
+ci:: check slice-early
+
+-include flow/pool/pool.mk

@@ -1,0 +1,12 @@
+# Pool top level, layout constraints
+
+# Take the functional constraints and free scan_en. A clock gate whose test enable is held high
+# passes no edge in the timer, and held low it hides the shift paths, so with either value the
+# hold repair at the chain ends and slice boundaries would be skipped.
+source [file join [file dirname [info script]] mpa_pool.func.sdc]
+unset_case_analysis [get_ports scan_en]
+
+# Sign-off holds scan_en constant in both modes, so its own paths are never timed there. Here it
+# would carry the 330 ps budget of the request ports into the slices' scan_en pins, which are due
+# 200 ps after the clock, and the repair would chase a path that no layout can meet.
+set_false_path -from [get_ports scan_en]

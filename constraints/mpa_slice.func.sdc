@@ -1,0 +1,52 @@
+# Pool slice, functional mode
+
+source /opt/signoff/sdc.tcl
+
+# Clock
+create_clock -name clk -period 740 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Scan enable is held low in functional mode, which opens every scan flop's data input and leaves
+# the clock gates to their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The block macros have only a typical view, so they take twice the derate of the cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# Port budgets
+# The inputs come from the station registers in the spine beside the slice pair. A station flop
+# (about 60 ps from clock to output at SS) drives both slices of its pair over up to 70 um, which
+# takes about 80 ps with one repeater, and 60 ps more cover the skew between the station and the
+# slice's registers. That is 200 ps outside, and the slice keeps 515 ps for its input buffers and
+# the decode into the PI registers.
+# The outputs feed the result merge chain, which runs through three stations to the north-end
+# register (about 450 um and 560 ps from the southern pair). That leaves 155 ps inside the slice,
+# so every result port must come straight from its PS register.
+set inside [at_mean_arrival clk]
+set request_ports [get_ports {lookup* write_* clock_enable reset}]
+set_input_delay {*}$inside -max 200 $request_ports
+set_input_delay {*}$inside -min 0 $request_ports
+set_output_delay {*}$inside -max 560 [get_ports result*]
+set_output_delay {*}$inside -min 0 [get_ports result*]
+
+# Scan ports
+# Outside shift the chains carry no data: a scan input is read only while scan_en is high. The scan
+# ports keep a nominal 100 ps outside the slice, which bounds their paths by the period and keeps
+# their hold checks.
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$inside -max 100 $scan_inputs
+set_input_delay {*}$inside -min 0 $scan_inputs
+set_output_delay {*}$inside -max 100 [get_ports scan_out*]
+set_output_delay {*}$inside -min 0 [get_ports scan_out*]

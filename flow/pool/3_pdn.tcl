@@ -1,0 +1,113 @@
+# Pool top power grid
+
+source flow/common/open.tcl
+
+# Join every supply pin to its net
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the core grid
+# Straps on M8 and M9 are the die's supply pins. Vias between M6 and M7 stand 0.34 um apart across
+# the strap, because the default array breaks the V6 spacing rule, and those between M8 and M9
+# 0.114 um apart, because the default array breaks the via rules there.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.6
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.6
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Land on the slices
+# Each slice gets M6 straps at the landing pitch from its own foot, so all eight see the same
+# landing points whatever their row and orientation.
+define_pdn_grid -name slice -macro -cells $slice_master -voltage_domains CORE
+add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing [expr {$landing_pitch / 2 - 0.288}] \
+  -pitch $landing_pitch -offset $landing_offset
+add_pdn_connect -grid slice -layers {M5 M6}
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+
+# Collect the landing vias in each slice's own coordinates
+set block [ord::get_db_block]
+proc via_bottom_layer {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  return [[$via getBottomLayer] getName]
+}
+
+set landings {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master} continue
+  set outline [$inst getBBox]
+  set mirrored [expr {[$inst getOrient] eq "MY"}]
+  set points {}
+  foreach net_name {VDD VSS} {
+    set net_points {}
+    foreach wire [[$block findNet $net_name] getSWires] {
+      foreach box [$wire getWires] {
+        if {![$box isVia] || [via_bottom_layer $box] ne "M5"} continue
+        lassign [$box getViaXY] x y
+        if {$x <= [$outline xMin] || $x >= [$outline xMax] || $y <= [$outline yMin] || $y >= [$outline yMax]} continue
+        if {$mirrored} {
+          set local_x [expr {[$outline xMax] - $x}]
+        } else {
+          set local_x [expr {$x - [$outline xMin]}]
+        }
+        lappend net_points [list [ord::dbu_to_microns $local_x] [ord::dbu_to_microns [expr {$y - [$outline yMin]}]]]
+      }
+    }
+    lappend points $net_name [lsort -unique $net_points]
+  }
+  dict set landings [$inst getName] $points
+}
+
+# Every slice must be fed at the same points
+set first [lindex [dict keys $landings] 0]
+set reference [dict get $landings $first]
+foreach name [dict keys $landings] {
+  if {[dict get $landings $name] ne $reference} {
+    error "$name is fed at other points than $first"
+  }
+}
+foreach net_name {VDD VSS} {
+  set count [llength [dict get $reference $net_name]]
+  puts "Landing points on $net_name: $count in each slice"
+  if {$count == 0} {
+    error "no landing point on $net_name"
+  }
+}
+
+# Write the landing points for the slice's drop analysis
+set landing_file [file dirname $::env(STAGE_OUT)]/landing_points.json
+set file [open $landing_file w]
+puts $file "\{"
+puts $file "  \"pitch_um\": $landing_pitch,"
+puts $file "  \"layer\": \"M5\","
+set net_index 0
+foreach net_name {VDD VSS} {
+  set entries {}
+  foreach point [dict get $reference $net_name] {
+    lappend entries [format {["M5", %.3f, %.3f]} {*}$point]
+  }
+  set separator [expr {$net_index == 0 ? "," : ""}]
+  puts $file "  \"$net_name\": \[\n    [join $entries ",\n    "]\n  \]$separator"
+  incr net_index
+}
+puts $file "\}"
+close $file
+puts "Wrote $landing_file"
+
+save_stage

@@ -1,0 +1,88 @@
+# Pool top layout settings
+
+# Slice abstract
+# The eight slices are one hardened block, read from its LEF and its timing view at the corner of
+# the session.
+set slice_master mpa_slice
+set slice_corner SS
+if {[info exists ::env(CORNER)]} {
+  set slice_corner $::env(CORNER)
+}
+lappend macro_lefs $::env(SLICE_VIEWS).lef
+lappend macro_libs $::env(SLICE_VIEWS)_$slice_corner.lib
+
+# Outline
+# The die is two slice columns either side of the spine and four slice rows over the southern
+# band, so its size follows from the slice's LEF. Every step is a multiple of 0.432 um across and
+# 2.16 um up, which keeps the slices on the cell sites, the rows and the M4 and M5 tracks, so the
+# slice pins meet the top's tracks in both orientations.
+# The spine carries the request bundle north (about 560 wires) and the stations. At 44.064 um it
+# has 918 M5 and 688 M7 tracks, so the bundle takes under half of them after the supply straps.
+# The southern band holds the pin fan-in and most of the top's logic, which does not fit the
+# spine beside the southern pair at a routable density.
+set spine_width 44.064
+set channel_height 10.8
+set south_band_height 32.4
+set pairs 4
+set slice_path_pattern {(?:^|\.)u_slice([0-9]+)$}
+set west_orientation MY
+set east_orientation R0
+set grid_step_x 0.432
+set grid_step_y 2.16
+
+# Keep-outs
+# Rows stop 1.08 um from the slices. The channels between pairs hold no logic, and the top's
+# wires cross them on M6 and M7.
+set slice_halo_x 1.08
+set slice_halo_y 0.54
+
+# Pins
+# Requests, writes, the register port, clocks, resets and scan enter on the south edge in
+# data-flow order from west to east, with clk on the track nearest the centre. Results leave from
+# the centre of the north edge. Every pin is on M5, three tracks apart.
+set pin_layer M5
+set pin_pitch 0.144
+set pin_groups_west {
+  cfg_clk cfg_rst_n reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*
+  scan_en scan_in* scan_out*
+  lookup0_* lookup1_*
+}
+set pin_groups_clock {clk rst_n}
+set pin_groups_east {
+  lookup2_* lookup3_*
+  write_valid write_ready write_table* write_row* write_key* write_action* write_inject*
+}
+set pin_groups_north {result0_* result1_* result2_* result3_*}
+set pin_span_limit 120.0
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Power grid
+# The core grid runs rails on M1 and M2, straps on M5 and M6 where cells stand, and a mesh on
+# M7, M8 and M9 over the whole die. Over each slice, M6 straps at the landing pitch cross the
+# slice's M5 supply straps, and the slice's own drop analysis is fed at exactly those crossings.
+set landing_pitch 10.8
+set landing_offset 2.7
+
+# Taps
+set tap_distance 25
+
+# Placement
+# The utilization counts the cells against the rows beside the slices, outside the channels.
+set placement_density 0.55
+set utilization_range {0.10 0.60}
+
+# Scan
+# Chains 0 to 22 shift in clk and take the top's own flip-flops and the slices' chains, whose
+# lengths the slice's chain file gives. Chain 23 shifts in cfg_clk. The reset and crossing
+# synchronisers stay out of every chain.
+set scan_enable_port scan_en
+set scan_in_pattern {scan_in[%d]}
+set scan_out_pattern {scan_out[%d]}
+set clk_chains 23
+set cfg_chain 23
+set slice_chains 4
+set scan_exclude_patterns {*_sync.*}
+set max_chain_length 3000

@@ -1,0 +1,80 @@
+# Slice layout settings
+
+# Outline
+# A block is the two macros of one block lane (16.72 um each) facing each other across a 14.08 um
+# lane channel, 47.52 um in all. Four blocks and the 40.176 um port region give the width. Both
+# steps are multiples of 0.432 um, which keeps the macros on the cell sites and the M5 tracks.
+# The band between the block rows carries about 820 wires east and west on M2 and M4. At 80% of
+# the free tracks (22.2 per um on M2 beside the rails, 20.8 per um on M4) it needs 23.8 um. The two
+# 42 um macro rows and the band, rounded up to 400 cell rows of 0.27 um, give the height.
+set die_width 230.256
+set die_height 108.0
+set port_region_width 40.176
+set block_pitch 47.52
+set lane_channel_width 14.08
+set block_columns 4
+
+# Block macros
+# Every macro of a block lane is found by its path. The low macro stands west of the channel and is
+# mirrored about its vertical axis, so the pins of both macros face the channel.
+set macro_master fakeram_256x64
+set macro_path_pattern {^lane\[([0-9]+)\]\.u_lane\.u_(low|high)\.u_macro$}
+set west_macro low
+set west_orientation MY
+set east_orientation R0
+
+# Keep-outs
+# Rows stop 1.08 um from the macros. Along each macro's input pins (wd_in, addr_in, we_in, ce_in
+# and clk, from 19.1 to 40.8 um above its foot) a 3.24 um strip is held to half density. That
+# leaves 35 um2, room for five BUFx2 hold buffers (0.0875 um2 each) on each of the 74 inputs.
+set macro_halo_x 1.08
+set macro_halo_y 0.54
+set hold_strip_width 3.24
+set hold_strip_bottom 19.1
+set hold_strip_top 40.8
+set hold_strip_density 50
+
+# Pins
+# Every port is on the west edge on M4, two tracks apart, in the order of the data flow from south
+# to north: requests, the write lane, the clock and its enable at mid-height, results, then scan
+# and reset.
+set pin_edge west
+set pin_layer M4
+set pin_pitch 0.096
+set pin_groups_south {lookup0_* lookup1_* lookup2_* lookup3_* write_*}
+set pin_groups_clock {clock_enable clk}
+set pin_groups_north {result0_* result1_* result2_* result3_* scan_en scan_in* scan_out* reset}
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M5
+
+# Power grid
+# M1 and M2 rails follow the rows. M5 straps cross the macros' M4 supply pins and are the slice's
+# supply pins, where the top's M6 straps land.
+set rail_width 0.018
+set strap_layer M5
+set strap_width 0.12
+set strap_spacing 0.072
+set strap_pitch 5.4
+set strap_offset 2.7
+
+# Taps
+set tap_distance 25
+
+# Placement
+# The result registers (PS) are held beside their pins, as the result budget leaves only 155 ps
+# inside the slice. Each entry is a register name pattern and a box {x1 y1 x2 y2} in um.
+set placement_density 0.62
+set register_regions {{result_ps* 0 50 14 72}}
+set utilization_range {0.50 0.75}
+
+# Scan
+# Each chain is named by the clock port that reaches its flip-flops.
+set scan_chain_clocks {clk clk clk clk}
+set scan_enable_port scan_en
+set scan_in_pattern {scan_in[%d]}
+set scan_out_pattern {scan_out[%d]}
+set scan_exclude_patterns {}
+set scan_asynchronous_ports {}
+set max_chain_length 3000

@@ -1,0 +1,88 @@
+# Pool slice
+
+include = "signoff/mpa_slice.limits.toml"
+design = "designs/mpa_slice.json"
+
+[files]
+synth = "build/mpa_slice/1_synth.v"
+def = "build/mpa_slice/final.def"
+gds = "build/mpa_slice/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by place after global placement"
+
+# Port budgets
+# The slice's budgets follow from the top floorplan and are not locked. The functional SDC derives
+# them (its section Port budgets): 200 ps outside the slice on requests and 560 ps on results.
+[[timing.port]]
+name = "lookup*"
+modes = ["func"]
+input_ns = [0.0, 0.200]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "write_*"
+modes = ["func"]
+input_ns = [0.0, 0.200]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "clock_enable"
+modes = ["func"]
+input_ns = [0.0, 0.200]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "reset"
+modes = ["func"]
+input_ns = [0.0, 0.200]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "result*"
+modes = ["func"]
+output_ns = [0.0, 0.560]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Scan ports carry no data outside shift and keep a nominal budget there.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mpa_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mpa_slice.shift.sdc"]
