@@ -1,0 +1,50 @@
+# Equivalence of the placed netlists with the RTL
+
+EQUIV_THREADS := 4
+EQUIV_WALL_S := 3600
+EQUIV_LIBS = $(shell printf 'source flow/common/platform.tcl\nputs [concat [corner_libs SS] $$macro_libs]\n' | tclsh)
+
+# Levels
+# The top is proven with the slices as black boxes, since the slice is proven on its own. Its
+# slices' scan inputs are held at 0 in the candidate, as the RTL has them, because a box's pins are
+# compared and the slice's own proof shows that scan_in is not read while scan_en is low.
+EQUIV_LEVELS := mpa_slice mpa_pool
+EQUIV_RTL_mpa_slice = $(mpa_slice_RTL)
+EQUIV_RTL_mpa_pool = $(mpa_pool_RTL) $(SLICE_ONLY_RTL)
+EQUIV_CLOCKS_mpa_slice := clk
+EQUIV_CLOCKS_mpa_pool := clk cfg_clk
+EQUIV_BOXES_mpa_pool := mpa_slice
+EQUIV_TIES_mpa_pool := mpa_slice.scan_in
+
+# Run of a level: $(1) design
+# eqcheck refuses paths through a symbolic link and inputs in its own folder, so it runs in the
+# resolved folder with its inputs in in/. Scan is held off (scan_en at 0) and scan_out is taken off
+# both sides.
+define equivalence
+$(BUILD)/$(1)/equiv/in/ref.v: $$(EQUIV_RTL_$(1)) tools/equiv.mk
+	@echo "Writing the reference of $(1)"
+	@mkdir -p $$(@D)
+	@$(SYNTH) ref --top $(1) $$(addprefix --lib ,$$(EQUIV_LIBS)) \
+	  $$(addprefix --blackbox ,$$(EQUIV_BOXES_$(1))) --remove-port scan_out \
+	  --threads $$(EQUIV_THREADS) --findings $$@.findings -o $$@ $$(EQUIV_RTL_$(1)) \
+	  > $(BUILD)/$(1)/equiv/ref.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/equiv/ref.log; exit 1; }
+
+$(BUILD)/$(1)/equiv/job.yaml: $(BUILD)/$(1)/7_dpl.v $(BUILD)/$(1)/equiv/in/ref.v tools/equiv/prepare.py
+	@python3 tools/equiv/prepare.py --top $(1) --netlist $$< --folder $(BUILD)/$(1)/equiv \
+	  $$(addprefix --lib ,$$(EQUIV_LIBS)) $$(addprefix --clock ,$$(EQUIV_CLOCKS_$(1))) \
+	  --hold-low scan_en --remove-output scan_out $$(addprefix --tie ,$$(EQUIV_TIES_$(1))) \
+	  --wall $$(EQUIV_WALL_S) --threads $$(EQUIV_THREADS)
+
+.PHONY: equiv-$(1)
+equiv-$(1): $(BUILD)/$(1)/equiv/job.yaml
+	@echo "Proving $(1) against its RTL"
+	@cd $$(realpath $(BUILD)/$(1)/equiv) && $(EQUIV_RUN) job.yaml > run.log 2>&1; \
+	  status=$$$$?; grep -h "Verdict" $$(realpath $(BUILD)/$(1)/equiv)/run.log; \
+	  if [ $$$$status -ne 0 ]; then tail -n 20 $$(realpath $(BUILD)/$(1)/equiv)/run.log; \
+	  echo "eqcheck exit $$$$status on $(1)"; exit 1; fi
+endef
+
+$(foreach level,$(EQUIV_LEVELS),$(eval $(call equivalence,$(level))))
+
+.PHONY: equiv
+equiv: $(foreach level,$(EQUIV_LEVELS),equiv-$(level))
