@@ -130,3 +130,4 @@ check:: check-floorplan
 ci:: check slice-early
 
 -include flow/pool/pool.mk
+include flow/common/checks.mk
