@@ -125,6 +125,7 @@ check-floorplan: $(SLICE)/7_dpl.def
 # Each of these takes prerequisites and recipes from the makefiles that are included below.
 .PHONY: model bench check ci
 model::
+	bash model/murphi/run.sh
 bench::
 check:: check-floorplan
 ci:: check slice-early
