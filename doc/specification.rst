@@ -252,9 +252,19 @@ by the synchronised levels, and none of them is reset.
   request falls before that, the waiting command is cancelled with no effect and no acknowledge. A
   command once accepted runs to its end.
 
-The ``clk`` side has a ``blocked`` flag, which the core reset sets and which clears when the ``clk``
-side sees the synchronised request low. While blocked it performs nothing and keeps acknowledge low.
-The flag reaches the ``cfg_clk`` side through a two-flop synchroniser.
+The ``clk`` side has a ``blocked`` flag, which the core reset sets. Every reset cycle also loads a
+counter with 32, which counts down after the reset. ``blocked`` clears at the first ``clk`` edge at
+which the counter is zero and the synchronised request is low. While blocked the ``clk`` side
+performs nothing and keeps acknowledge low. The flag reaches the ``cfg_clk`` side through a two-flop
+synchroniser.
+
+The counter is needed because the request synchroniser can still show a low taken before the
+``cfg_clk`` side raised a request during the reset. Clearing ``blocked`` on that stale low lets the
+request be performed, and the ``cfg_clk`` side, which has seen ``blocked``, then raises it again, so
+the command is performed twice. The wait must exceed the time for the ``cfg_clk`` side to see
+``blocked`` and drop its request: two ``cfg_clk`` periods plus the synchronisers, 15 ``clk`` cycles at
+the design clocks (the message model fails below 15). The RTL uses 32, and the rule holds while a
+``cfg_clk`` period spans 3 to 14 ``clk`` periods (6.75 at the design clocks).
 
 A transfer in progress whose request is up while the ``cfg_clk`` side sees ``blocked`` high and
 acknowledge low drops its request. It raises it again once it sees ``blocked`` and acknowledge both
@@ -408,7 +418,7 @@ at every later edge while it lasts.
 * ``write_ready`` falls at edge A+1, so no write is accepted while the reset is asserted.
 * Lookups are ignored, and lookups and writes in flight are discarded (see the Interface document,
   section Resets).
-* ``blocked`` is set and the acknowledge is cleared. A command waiting for the engine is dropped
+* ``blocked`` is set, its counter is loaded and the acknowledge is cleared. A command waiting for the engine is dropped
   with the rest of the ``clk`` side, and the ``cfg_clk`` side raises its request again after the
   reset.
 * The macros are not reset. Their stale contents are harmless, because every block is zero-filled
@@ -437,8 +447,8 @@ Both resets together
 --------------------
 
 Each reset has its own effect as above, and the order in which they are asserted or released is
-free. The ``clk`` side clears ``blocked`` once it is out of reset and sees the request low, which the
-``cfg_clk`` reset ensures. The first transfer after both is the later of the two rules in the
+free. The ``clk`` side clears ``blocked`` once it is out of reset, its counter has run out and it sees
+the request low, which the ``cfg_clk`` reset ensures. The first transfer after both is the later of the two rules in the
 Interface document, section Resets.
 
 Minimum length of rst_n
@@ -460,8 +470,8 @@ pipeline and the register port's handshake.
    nothing to the length.
 #. Every valid register of the 12 stages and the record has a reset, and the result's valid comes
    from the top's record. The reset need not last the pipeline's depth.
-#. ``blocked`` is set at the first reset edge and holds until the ``clk`` side sees the request low,
-   so the ``cfg_clk`` side learns of the reset however short it is. The ``cfg_clk`` period does not
+#. ``blocked`` is set at the first reset edge and holds for 32 cycles after the reset and until the
+   ``clk`` side sees the request low, so the ``cfg_clk`` side learns of the reset however short it is. The ``cfg_clk`` period does not
    enter the minimum.
 
 Three sampled edges, plus one period for the edge that may fall inside the window, give a minimum of
