@@ -74,7 +74,8 @@
  "spec": "doc/specification.rst",
  "model": "model/mpa_model.py",
  "macros": [
-  "fakeram_256x64"
+  "fakeram_256x64",
+  "mpa_slice"
  ],
  "platform": "asap7",
  "flow": {

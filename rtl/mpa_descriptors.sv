@@ -1,0 +1,80 @@
+// Block and table descriptors
+
+module mpa_descriptors
+  import mpa_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+
+  // Block state, table and ordinal
+  input  logic                    block_write,
+  input  logic [BLOCK_BITS-1:0]   block_index,
+  input  logic [1:0]              block_state_value,
+  input  logic [TABLE_BITS-1:0]   block_table_value,
+  input  logic [ORDINAL_BITS-1:0] block_ordinal_value,
+
+  // Block successor
+  input  logic                  successor_write,
+  input  logic [BLOCK_BITS-1:0] successor_index,
+  input  logic [BLOCK_BITS-1:0] successor_value,
+
+  // Table head, tail and length
+  input  logic                  table_write,
+  input  logic [TABLE_BITS-1:0] table_index,
+  input  logic [BLOCK_BITS-1:0] table_head_value,
+  input  logic [BLOCK_BITS-1:0] table_tail_value,
+  input  logic [ORDINAL_BITS:0] table_length_value,
+
+  output logic [BLOCKS-1:0][1:0]              block_state,
+  output logic [BLOCKS-1:0][TABLE_BITS-1:0]   block_table,
+  output logic [BLOCKS-1:0][ORDINAL_BITS-1:0] block_ordinal,
+  output logic [BLOCKS-1:0][BLOCK_BITS-1:0]   block_successor,
+  output logic [TABLES-1:0][BLOCK_BITS-1:0]   table_head,
+  output logic [TABLES-1:0][BLOCK_BITS-1:0]   table_tail,
+  output logic [TABLES-1:0][ORDINAL_BITS:0]   table_length
+);
+
+  localparam logic [1:0] FREE = 2'd0;
+
+  // Update block descriptors
+  always_ff @(posedge clk) begin
+    for (int block = 0; block < BLOCKS; block++) begin
+      if (reset) begin
+        block_state[block] <= FREE;
+        block_table[block] <= '0;
+        block_ordinal[block] <= '0;
+      end else if (block_write && block_index == BLOCK_BITS'(block)) begin
+        block_state[block] <= block_state_value;
+        block_table[block] <= block_table_value;
+        block_ordinal[block] <= block_ordinal_value;
+      end
+    end
+  end
+
+  // Update successors
+  always_ff @(posedge clk) begin
+    for (int block = 0; block < BLOCKS; block++) begin
+      if (reset) begin
+        block_successor[block] <= '0;
+      end else if (successor_write && successor_index == BLOCK_BITS'(block)) begin
+        block_successor[block] <= successor_value;
+      end
+    end
+  end
+
+  // Update table descriptors
+  always_ff @(posedge clk) begin
+    for (int table_number = 0; table_number < TABLES; table_number++) begin
+      if (reset) begin
+        table_head[table_number] <= '0;
+        table_tail[table_number] <= '0;
+        table_length[table_number] <= '0;
+      end else if (table_write && table_index == TABLE_BITS'(table_number)) begin
+        table_head[table_number] <= table_head_value;
+        table_tail[table_number] <= table_tail_value;
+        table_length[table_number] <= table_length_value;
+      end
+    end
+  end
+
+endmodule
