@@ -16,6 +16,13 @@ foreach lib [corner_libs SS] {
 foreach lib $macro_libs {
   read_liberty $lib
 }
+
+# Read the hardened blocks' timing views, when the level has any
+if {[info exists ::env(SYNTH_BLOCK_LIBS)]} {
+  foreach lib $::env(SYNTH_BLOCK_LIBS) {
+    read_liberty $lib
+  }
+}
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
