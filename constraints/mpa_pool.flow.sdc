@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] mpa_pool.func.sdc]
 unset_case_analysis [get_ports scan_en]
 
-# Sign-off holds scan_en constant in both modes, so its own paths are never timed there. Here it
-# would carry the 330 ps budget of the request ports into the slices' scan_en pins, which are due
-# 200 ps after the clock, and the repair would chase a path that no layout can meet.
+# Sign-off holds scan_en constant in both modes, so its own paths are never timed there. Here the
+# repair would chase it from the south edge to the northern slices' scan_en pins, which are due
+# 200 ps after the clock, a path of over 400 um that no layout can meet.
 set_false_path -from [get_ports scan_en]

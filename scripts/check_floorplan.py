@@ -4,6 +4,7 @@
 import argparse
 import fnmatch
 import glob
+import math
 import os
 import re
 import sys
@@ -528,16 +529,16 @@ def ports_of(names, patterns):
 
 
 def pool_geometry(design, masters, settings):
+    def next_step(value, step):
+        return math.ceil(value / step - 1e-6) * step
     width, height = masters[settings["slice_master"]]["size"]
-    spine = setting_number(settings, "spine_width")
-    channel = setting_number(settings, "channel_height")
+    east_x = next_step(width + setting_number(settings, "spine_width_min"), setting_number(settings, "grid_step_x"))
+    pitch = next_step(height + setting_number(settings, "channel_height_min"), setting_number(settings, "grid_step_y"))
     band = setting_number(settings, "south_band_height")
     pairs = int(settings["pairs"])
-    return {"slice_width": width, "slice_height": height, "east_x": width + spine,
-            "pitch": height + channel, "channel": channel, "band": band, "pairs": pairs,
-            "channels": [(band + pair * (height + channel) + height,
-                          band + pair * (height + channel) + height + channel)
-                         for pair in range(pairs - 1)]}
+    return {"slice_width": width, "slice_height": height, "east_x": east_x,
+            "pitch": pitch, "channel": pitch - height, "band": band, "pairs": pairs,
+            "channels": [(band + pair * pitch + height, band + (pair + 1) * pitch) for pair in range(pairs - 1)]}
 
 
 def check_pool_slices(design, settings, geometry, report):
@@ -550,7 +551,7 @@ def check_pool_slices(design, settings, geometry, report):
         if component["master"] != settings["slice_master"]:
             continue
         found += 1
-        match = pattern.match(plain(name))
+        match = pattern.search(plain(name))
         if not match:
             problems.append(f"{plain(name)} has no slice number")
             continue

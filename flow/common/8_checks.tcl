@@ -94,9 +94,35 @@ foreach mode $modes {
     puts $report "$mode failed: [lindex [split [string trim $text] \n] 0]"
     continue
   }
-  puts $report "$mode $count"
-  foreach line [lrange [split [string trim $text] \n] 1 20] {
-    puts $report "  $mode [string trim $line]"
+  # Count an endpoint bounded by a set_max_delay (a reset pin's first stage) as constrained
+  set listed {}
+  foreach line [lrange [split [string trim $text] \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] == 0} {
+      set pins [get_ports -quiet $name]
+    }
+    set bounded 0
+    if {[llength $pins]} {
+      foreach path [find_timing_paths -to $pins -path_delay max -group_path_count 1] {
+        if {[string is double -strict [get_property $path slack]]} {
+          set bounded 1
+        }
+      }
+    }
+    if {!$bounded} {
+      lappend listed $name
+    }
+  }
+  if {$count > 0 && [llength $listed] < $count} {
+    puts $report "  $mode [expr {$count - [llength $listed]}] bounded by set_max_delay alone"
+  }
+  puts $report "$mode [llength $listed]"
+  foreach name [lrange $listed 0 19] {
+    puts $report "  $mode $name"
   }
 }
 

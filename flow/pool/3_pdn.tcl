@@ -15,9 +15,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 5.112 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M5 -width $core_strap_width -spacing $core_strap_spacing \
+  -pitch $core_strap_pitch -offset $core_strap_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.6
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.6
 add_pdn_connect -grid core -layers {M1 M2}
@@ -37,6 +38,15 @@ add_pdn_connect -grid slice -layers {M5 M6}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
+
+# Check that every strap and landing joins its net
+# The platform gives M8 and M9 no resistance, which stops any drop analysis of this grid, so they
+# take the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+foreach net_name {VDD VSS} {
+  check_power_grid -net $net_name -floorplanning
+}
 
 # Collect the landing vias in each slice's own coordinates
 set block [ord::get_db_block]
@@ -91,23 +101,27 @@ foreach net_name {VDD VSS} {
 }
 
 # Write the landing points for the slice's drop analysis
-set landing_file [file dirname $::env(STAGE_OUT)]/landing_points.json
-set file [open $landing_file w]
-puts $file "\{"
-puts $file "  \"pitch_um\": $landing_pitch,"
-puts $file "  \"layer\": \"M5\","
-set net_index 0
+# The same points go out as JSON and as a table of sources that the slice's sign-off
+# configuration can include.
+set sources {}
 foreach net_name {VDD VSS} {
   set entries {}
   foreach point [dict get $reference $net_name] {
     lappend entries [format {["M5", %.3f, %.3f]} {*}$point]
   }
-  set separator [expr {$net_index == 0 ? "," : ""}]
-  puts $file "  \"$net_name\": \[\n    [join $entries ",\n    "]\n  \]$separator"
-  incr net_index
+  dict set sources $net_name [join $entries ",\n    "]
 }
-puts $file "\}"
+set landing_dir [file dirname $::env(STAGE_OUT)]
+set file [open $landing_dir/landing_points.json w]
+puts $file "\{\n  \"pitch_um\": $landing_pitch,\n  \"layer\": \"M5\","
+puts $file "  \"VDD\": \[\n    [dict get $sources VDD]\n  \],"
+puts $file "  \"VSS\": \[\n    [dict get $sources VSS]\n  \]\n\}"
 close $file
-puts "Wrote $landing_file"
+set file [open $landing_dir/landing_points.toml w]
+puts $file "# Landing points of the pool's grid on the slice, $landing_pitch um apart\n\n\[power\]"
+puts $file "sources.VDD = \[\n    [dict get $sources VDD]\n\]"
+puts $file "sources.VSS = \[\n    [dict get $sources VSS]\n\]"
+close $file
+puts "Wrote the landing points to $landing_dir"
 
 save_stage

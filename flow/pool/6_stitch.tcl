@@ -137,7 +137,6 @@ proc port_centre {pattern index} {
 # too late to drive them directly. Each chain starts and ends on a flip-flop next to its scan ports.
 set chain_blocks {}
 set chain_lengths {}
-set index 0
 foreach level_segments $segments share $shares {
   set doubles [expr {[llength $level_segments] - $share}]
   if {$doubles < 0 || $doubles > $share} {
@@ -159,7 +158,6 @@ foreach level_segments $segments share $shares {
     incr position $count
     lappend chain_blocks $blocks
     lappend chain_lengths $length
-    incr index
   }
 }
 set chain_ends {}
@@ -315,10 +313,11 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     [item_input $item] connect $net
     set net [item_output $item scan_chain_${index}_$position]
     lassign $item x y size kind inst chain_index
+    set name [string map {\\ {}} [$inst getName]]
     if {$kind eq "flop"} {
-      lappend members [string map {\\ {}} [$inst getName]]
+      lappend members $name
     } else {
-      lappend members "[$inst getName]/[format $scan_in_pattern $chain_index]"
+      lappend members "$name/[format $scan_in_pattern $chain_index]"
     }
     incr position
   }

@@ -25,18 +25,18 @@ $(POOL)/6_stitch.stamp: $(SLICE_CHAINS)
 $(POOL)/6_stitch.odb: export SLICE_CHAINS := $(SLICE_CHAINS)
 
 # Stages
-# Scan swap, global placement and detailed placement are the slice's own stages. The floorplan,
-# the grid with its landing points on the slices, and the stitch through the slices' chains are
-# the top's.
+# Scan swap and detailed placement are the slice's own stages. The floorplan, the grid with its
+# landing points on the slices, the global placement with its stations beside their pairs, and
+# the stitch through the slices' chains are the top's.
 $(eval $(call synthesis,mpa_pool))
 $(eval $(call layout_stage,mpa_pool,2_floorplan,flow/pool/2_floorplan.tcl,$(POOL)/1_synth.v))
 $(eval $(call layout_stage,mpa_pool,3_pdn,flow/pool/3_pdn.tcl,$(POOL)/2_floorplan.odb))
 $(eval $(call layout_stage,mpa_pool,4_scan,flow/common/4_scan.tcl,$(POOL)/3_pdn.odb))
-$(eval $(call layout_stage,mpa_pool,5_gpl,flow/common/5_gpl.tcl,$(POOL)/4_scan.odb))
+$(eval $(call layout_stage,mpa_pool,5_gpl,flow/pool/5_gpl.tcl,$(POOL)/4_scan.odb))
 $(eval $(call layout_stage,mpa_pool,6_stitch,flow/pool/6_stitch.tcl,$(POOL)/5_gpl.odb))
 $(eval $(call layout_stage,mpa_pool,7_dpl,flow/common/7_dpl.tcl,$(POOL)/6_stitch.odb))
 
-$(POOL)/landing_points.json: $(POOL)/3_pdn.odb ;
+$(POOL)/landing_points.json $(POOL)/landing_points.toml: $(POOL)/3_pdn.odb ;
 $(POOL)/6_stitch.chains.txt: $(POOL)/6_stitch.odb ;
 
 # Clock trees, the next stage

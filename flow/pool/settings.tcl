@@ -12,16 +12,21 @@ lappend macro_lefs $::env(SLICE_VIEWS).lef
 lappend macro_libs $::env(SLICE_VIEWS)_$slice_corner.lib
 
 # Outline
-# The die is two slice columns either side of the spine and four slice rows over the southern
-# band, so its size follows from the slice's LEF. Every step is a multiple of 0.432 um across and
-# 2.16 um up, which keeps the slices on the cell sites, the rows and the M4 and M5 tracks, so the
-# slice pins meet the top's tracks in both orientations.
-# The spine carries the request bundle north (about 560 wires) and the stations. At 44.064 um it
-# has 918 M5 and 688 M7 tracks, so the bundle takes under half of them after the supply straps.
-# The southern band holds the pin fan-in and most of the top's logic, which does not fit the
-# spine beside the southern pair at a routable density.
-set spine_width 44.064
-set channel_height 10.8
+# The die is two slice columns either side of the spine and four slice rows over a southern band,
+# so its size follows from the slice's LEF. The east column starts on a multiple of 0.432 um and
+# every pair on a multiple of 2.16 um, which keeps the slices on the cell sites, the rows and the
+# M4 and M5 tracks, so the slice pins meet the top's tracks in both orientations. The spine and
+# the channels are the least widths that reach those steps: 44.064 um and 10.8 um beside a slice
+# of 230.256 by 108 um, for a die of 504.6 by 496.8 um.
+# The spine carries the request bundle north (about 560 wires) and the stations. It has 918 M5
+# and 688 M7 tracks, so the bundle takes under half of them after the supply straps.
+# The top's own logic synthesizes to about 42,000 cells and 5,900 um2, and places at 7,900 um2
+# with scan flip-flops, taps and repair. Some 6,600 um2 of it stands south of the third pair,
+# where the spine has 9,400 um2 of rows, too few to route at 70%. The southern band adds
+# 16,300 um2 across the die, of which the logic takes the middle 160 um, and room for the 716
+# south pins to fan in to the spine.
+set spine_width_min 44.0
+set channel_height_min 9.72
 set south_band_height 32.4
 set pairs 4
 set slice_path_pattern {(?:^|\.)u_slice([0-9]+)$}
@@ -31,17 +36,17 @@ set grid_step_x 0.432
 set grid_step_y 2.16
 
 # Keep-outs
-# Rows stop 1.08 um from the slices. The channels between pairs hold no logic, and the top's
-# wires cross them on M6 and M7.
+# Rows stop 1.08 um from the slices. The channels between pairs hold no logic, only the top's
+# wires.
 set slice_halo_x 1.08
 set slice_halo_y 0.54
 
 # Pins
 # Requests, writes, the register port, clocks, resets and scan enter on the south edge in
 # data-flow order from west to east, with clk on the track nearest the centre. Results leave from
-# the centre of the north edge. Every pin is on M5, three tracks apart.
+# the centre of the north edge. Every pin is on M5, two tracks apart, clear of the supply straps.
 set pin_layer M5
-set pin_pitch 0.144
+set pin_pitch 0.096
 set pin_groups_west {
   cfg_clk cfg_rst_n reg_req reg_write reg_addr* reg_wdata* reg_ack reg_rdata*
   scan_en scan_in* scan_out*
@@ -60,9 +65,15 @@ set min_routing_layer M2
 set max_routing_layer M7
 
 # Power grid
-# The core grid runs rails on M1 and M2, straps on M5 and M6 where cells stand, and a mesh on
-# M7, M8 and M9 over the whole die. Over each slice, M6 straps at the landing pitch cross the
-# slice's M5 supply straps, and the slice's own drop analysis is fed at exactly those crossings.
+# The core grid runs rails on M1 and M2, straps on M5 and M6 where cells stand, and a mesh on M7,
+# M8 and M9 over the whole die. M8 and M9 carry no signals, so their straps are wide. Over each
+# slice, M6 straps at the landing pitch cross the slice's M5 supply straps, and the slice's own
+# drop analysis is fed at exactly those crossings. The pins on the south and north edges keep
+# clear of the core M5 straps, whose pairs repeat every 5.4 um.
+set core_strap_width 0.12
+set core_strap_spacing 0.072
+set core_strap_pitch 5.4
+set core_strap_offset 2.7
 set landing_pitch 10.8
 set landing_offset 2.7
 

@@ -25,13 +25,13 @@ set east_orientation R0
 
 # Keep-outs
 # Rows stop 1.08 um from the macros. Along each macro's input pins (wd_in, addr_in, we_in, ce_in
-# and clk, from 19.1 to 40.8 um above its foot) a 3.24 um strip is held to half density. That
-# leaves 35 um2, room for five BUFx2 hold buffers (0.0875 um2 each) on each of the 74 inputs.
+# and clk, from 19.1 to 41.7 um above its foot) a 3.24 um strip is held to half density. That
+# leaves 36 um2, room for five BUFx2 hold buffers (0.0875 um2 each) on each of the 74 inputs.
 set macro_halo_x 1.08
 set macro_halo_y 0.54
 set hold_strip_width 3.24
 set hold_strip_bottom 19.1
-set hold_strip_top 40.8
+set hold_strip_top 41.7
 set hold_strip_density 50
 
 # Pins
