@@ -108,7 +108,8 @@ slice-early: $(SLICE)/7_dpl.def
 	$(SIGNOFF) run signoff/mpa_slice.toml --early $(SLICE)/7_dpl.def --out $(SLICE)/signoff_early
 
 slice-picture: $(SLICE)/7_dpl.def
-	PICTURE_DEF=$(SLICE)/7_dpl.def PICTURE_PNG=$(abspath $(SLICE)/7_dpl.png) \
+	@mkdir -p doc/images
+	PICTURE_DEF=$(SLICE)/7_dpl.def PICTURE_WIDTH=900 PICTURE_PNG=$(abspath doc/images/mpa_slice_placed.png) \
 	  $(PICTURE_RUN) flow/common/picture.tcl > $(SLICE)/picture.log 2>&1
 
 # Floorplan and scan check

@@ -59,3 +59,30 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Crossings between clk and cfg_clk
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset pin is sampled like data by a two-flop synchroniser in its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request"]
+reason = "the register port's request level, four-phase toward clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.acknowledge", "u_reg_port.blocked"]
+reason = "the core's acknowledge level and its blocked flag, toward cfg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.held_write", "u_reg_port.held_address", "u_reg_port.held_write_data"]
+reason = "held until the core has seen the request level, and loaded only from the request synchroniser's output"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.read_data"]
+reason = "held until the cfg_clk side has seen the acknowledge level, and loaded only from the acknowledge synchroniser's output"

@@ -49,7 +49,7 @@ $(POOL)/6_stitch.chains.txt: $(POOL)/6_stitch.odb ;
 # the southern band. Until then the clocks are ideal.
 
 .PHONY: pool pool-synth pool-floorplan pool-pdn pool-scan pool-gpl pool-stitch pool-dpl
-.PHONY: pool-early
+.PHONY: pool-early pool-picture
 pool: pool-dpl
 pool-synth: $(POOL)/1_synth.v
 pool-floorplan: $(POOL)/2_floorplan.odb
@@ -62,6 +62,13 @@ pool-dpl: $(POOL)/7_dpl.odb
 # Constraints and taps of the placed top
 pool-early: $(POOL)/7_dpl.def
 	$(SIGNOFF) run signoff/mpa_pool.toml --early $(POOL)/7_dpl.def --out $(BUILD)/signoff_early_pool
+
+# Layout picture
+pool-picture: $(POOL)/7_dpl.def $(SLICE_VIEWS).lef
+	@mkdir -p doc/images
+	PICTURE_DEF=$(POOL)/7_dpl.def PICTURE_LEFS=$(SLICE_VIEWS).lef PICTURE_WIDTH=900 \
+	  PICTURE_PNG=$(abspath doc/images/mpa_pool_placed.png) \
+	  $(PICTURE_RUN) flow/common/picture.tcl > $(POOL)/picture.log 2>&1
 
 # Floorplan and scan check
 # The placed top must pass, and the damaged case must fail each check that it breaks.

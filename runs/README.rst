@@ -1,0 +1,74 @@
+====
+Runs
+====
+
+Each row is one run that decided something. Slack is at the slow corner (SS) with 5% OCV, 10% on
+the macros and 25 ps of setup uncertainty; hold is at the fast corner (FF). Until the clock tree is
+built, clocks are ideal and wires are estimated from placement. Overflow is the share of global
+route cells over capacity. Area is the standard-cell area without macros. A dash means the stage
+did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 10 10 10 10 8 10
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `slice-first-placement`_
+     - mpa_slice
+     - detailed placement
+     - +16.8
+     - 0
+     - +0.5
+     - --
+     - --
+     - 3,130
+   * - `slice-trial-route`_
+     - mpa_slice
+     - global route (trial)
+     - --
+     - --
+     - --
+     - 15%
+     - --
+     - --
+   * - `pool-first-placement`_
+     - mpa_pool
+     - detailed placement
+     - +8.4
+     - 0
+     - -1.4
+     - --
+     - --
+     - 7,907
+   * - `message-model-blocked`_
+     - model
+     - model check
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - `first-mutants`_
+     - mpa_pool
+     - bench mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+
+.. _slice-first-placement: slice-first-placement.rst
+.. _slice-trial-route: slice-trial-route.rst
+.. _pool-first-placement: pool-first-placement.rst
+.. _message-model-blocked: message-model-blocked.rst
+.. _first-mutants: first-mutants.rst
