@@ -5,8 +5,9 @@ Adularia-MPA design review
 The plan was reviewed against the requirements by working concrete cases through it: ordinary
 operation, limits and mode changes, and the budgets. Each finding below has its failing case, and the
 plan was fixed. The rules that the fixes changed (the write lane, the register port and the resets)
-were then reviewed in the same way, which gave the cases S1 to S5. Bench runs are named by their
-``+test`` name, and layout runs by what they check.
+were then reviewed in the same way, which gave the cases S1 to S5. The protocol models of the register
+port and the allocation pipeline found the case M1. Bench runs are named by their ``+test`` name, and
+layout runs by what they check.
 
 Review of the plan
 ==================
@@ -162,8 +163,9 @@ Review of the changed rules
        completes the transfer with read data zero and no effect, so the host receives ``reg_ack``
        for a command that was never performed and takes the table to have grown.
      - Serious
-     - The core's reset sets a ``blocked`` flag. The ``cfg_clk`` side drops its request, raises it
-       again once ``blocked`` has cleared, and acknowledges the host only on a real acknowledge.
+     - The core's reset sets a ``blocked`` flag, which clears after a hold of 32 cycles once the core
+       sees the request low (M1). The ``cfg_clk`` side drops its request, raises it again once
+       ``blocked`` has cleared, and acknowledges the host only on a real acknowledge.
      - ``core_reset``, ``reset_min``
      - Fixed
    * - S3
@@ -173,9 +175,9 @@ Review of the changed rules
        accepted that the core never stores. ``reg_ack``, forced by a reset of the other clock,
        changes at any point of the ``cfg_clk`` cycle.
      - Serious
-     - Both resets are synchronised on assertion and on release. ``write_ready`` is a flop that
-       falls at the edge at which the core's reset rises, and ``reg_ack`` comes straight from a
-       ``cfg_clk`` flop.
+     - Both resets are synchronised on assertion and on release. ``write_ready`` is a flop ANDed with
+       the reset synchroniser's output flop, so it changes only after a ``clk`` edge and falls at the
+       edge at which the core's reset rises. ``reg_ack`` comes straight from a ``cfg_clk`` flop.
      - ``reset_min``, ``core_reset``, ``cfg_reset``
      - Fixed
    * - S4
@@ -199,3 +201,32 @@ Review of the changed rules
      - Top drop runs with one hot slice in each position
      - Not built yet. The rule is in the specification and the run is part of the power sign-off
        plan.
+
+Findings of the protocol models
+===============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 14 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - M1
+     - The host raises an append while the core is in reset. At the first edge after the reset the
+       request synchroniser still shows the old low, so ``blocked`` clears, and one edge later the
+       core performs a request that was raised before the reset ended. With ``blocked`` held for 8
+       edges after the reset, the ``blocked`` pulse is still crossing to ``cfg_clk`` when the hold
+       ends. The core performs the raised request, the ``cfg_clk`` side then sees ``blocked``,
+       withdraws the request and raises it again, and the command is performed twice. A hold of 14
+       edges fails in the same way.
+     - Serious
+     - ``blocked`` is held for 32 cycles after the core reset and then clears at the first edge at
+       which the synchronised request is low. The message model passes with a hold of 15 or more.
+     - ``reset_min``, ``core_reset``
+     - Fixed in the RTL. Both runs still pass with the hold removed. The transfers that they run
+       across a minimum-length reset are reads and ``INJECT_POSITION`` writes, which show no double
+       effect, so an append raised across such a reset is still to be added.

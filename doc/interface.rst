@@ -249,10 +249,12 @@ Entry writes
 
 A write is accepted at a rising edge of ``clk`` at which ``write_valid`` and ``write_ready`` are both
 high. ``write_valid`` may be raised at any time, and the fields must be valid whenever it is high.
-After reset, ``write_ready`` is high in the cycle after edge e when the core's reset is not asserted
-in that cycle and the write buffer held at most two writes before edge e. The buffer holds four
-writes and never overflows. The injection positions are those in ``INJECT_POSITION`` when the write
-is accepted, and when both are equal, inject value 2 leaves the row unchanged.
+Out of reset, ``write_ready`` is high in the cycle after edge e when fewer than four accepted writes
+remain in the buffer after edge e. The count includes a write accepted at edge e and leaves out the
+writes that issue or are dropped at edge e. The buffer holds four writes and never overflows, so
+``write_ready`` falls at the edge that accepts the fourth and rises at the edge at which one of them
+leaves. The injection positions are those in ``INJECT_POSITION`` when the write is accepted, and
+when both are equal, inject value 2 leaves the row unchanged.
 
 An accepted write reaches its block, or is dropped and counted in ``DROPPED_WRITE_COUNT`` when its
 table has no LIVE block for its ordinal. A write accepted at edge k issues at edge k+2 at the
@@ -268,17 +270,22 @@ stable, and holding all four until the cycle in which ``reg_ack`` is high. ``reg
 one cycle, and for a read ``reg_rdata`` is valid in that cycle. If ``reg_req`` is still high in the
 cycle after ``reg_ack``, it is a new transfer. Only one transfer is in progress at a time.
 
-The ``cfg_clk`` side samples ``reg_req`` at edge k and raises its request after it. When the
+The ``cfg_clk`` side takes ``reg_req`` at edge k and raises its request after it. When the
 transfer is performed at once, ``reg_ack`` is high in the cycle after edge k+3 and you sample it at
-edge k+4. The ``cfg_clk`` side then samples ``reg_req`` for the next transfer at edge k+6 at the
-earliest, once it has seen the acknowledge fall. A transfer takes longer while a command waits for
-the engine or while the core is in reset. You should not rely on its length, only on the handshake.
+edge k+4. This holds for a command as well when the engine is idle. The ``cfg_clk`` side then takes
+``reg_req`` for the next transfer at edge k+6 at the earliest, once it has seen the acknowledge fall.
+
+Once both resets have ended and the engine is idle, a transfer completes within 12 ``cfg_clk``
+cycles of ``reg_req``, or of the later reset release. A command that waits for the engine adds the
+rest of the engine's fill or hold-off. You should rely on the handshake, not on these lengths. The
+two clocks must keep the ratio given in the Specification, section Register port.
 
 A register read or a write to a register other than ``COMMAND`` is performed at once. A write to
 ``COMMAND`` is performed when the engine accepts it, and the transfer is not acknowledged until then.
 An append keeps the engine busy through its fill and a release through its hold-off (Specification,
-section Allocation), so the acknowledge of a command means that the command has started. You see that it has finished when ``COMMAND_STATUS`` bit 0 reads 0.
-The register map is given in the Specification, section Register map.
+section Allocation), so the acknowledge of a command means that the command has started. You see
+that it has finished when ``COMMAND_STATUS`` bit 0 reads 0. The register map is given in the
+Specification, section Register map.
 
 Requests that meet
 ==================
@@ -308,9 +315,9 @@ Requests that meet
      - The new block matches only from the commit edge. A write accepted before the commit edge to
        the new ordinal is dropped and counted. A write accepted at the commit edge or later lands.
    * - A write and a release on its table
-     - A write to the released block that is still in the buffer after the release edge is dropped
-       and counted. A write that had already issued may still land in the freed block, which is
-       harmless because a reissued block is zero-filled before it turns LIVE.
+     - A buffered write to the released block can still issue one edge after the release and land
+       in the freed block, which is harmless because a reissued block is zero-filled before it turns
+       LIVE. A write to it that has not issued by then is dropped and counted.
    * - A write and a zero-fill
      - The zero-fill has the lane. No entry write issues during the 256 cycles of a fill, and the
        buffer fills after four waiting writes.
@@ -327,7 +334,7 @@ Requests that meet
      - The write uses the value in the register when it is accepted. Which value that is, for
        transfers and writes close in time, is free.
    * - A clear of a counter and a count in one cycle
-     - Free. The count may be kept or lost.
+     - The clear acts first and the count is kept.
 
 The engine's acceptance edge and the commit edge are not visible at the ports, because the request
 crosses between clocks. A lookup or write between the start of the command's transfer and the end of
@@ -351,18 +358,21 @@ length of each pin is derived in the Specification, section Resets.
      - ``write_ready`` falls at edge 2. A write can be accepted at edge 2 at the latest, and is then
        discarded with every write still in the buffer at edge 3. Results sampled at edge 3 or
        earlier are delivered. Every other lookup in flight, and every lookup sampled while the reset
-       lasts, gets no result, and the neighbour samples result valid low from edge 4. No command or register transfer
-       is performed while the core is in reset.
+       lasts, gets no result, and the neighbour samples result valid low from edge 4. No command or
+       register transfer is performed while the core is in reset.
    * - ``rst_n`` rises
      - The core's registers clear for the last time at edge 2. The first lookup is sampled at edge 3
        and its result at edge 15. ``write_ready`` is high after edge 2, so the first write is accepted
        at edge 3. Every table is empty, so lookups miss and writes are dropped until a block is
-       appended. A register transfer is performed at edge 4 at the earliest.
+       appended. The core is blocked for 32 cycles after the reset and then until it sees the
+       request low, so it takes a register transfer at edge 36 and performs it at edge 38 at the
+       earliest.
    * - ``rst_n`` during a register transfer
      - The ``cfg_clk`` side drops its request and raises it again after the reset. You see only a
-       longer wait and then a real ``reg_ack``, and an acknowledged command has taken effect after
-       the reset. A transfer that the core performed just before the reset can still be
-       acknowledged, and its effect is cleared with the rest of the core.
+       longer wait and then a real ``reg_ack``. An acknowledged command was performed exactly once
+       after the last core reset before the core acknowledged it. A core reset that strikes while
+       the acknowledge crosses to ``cfg_clk`` clears the command's effect with the rest of the core,
+       and ``reg_ack`` still reaches you.
    * - ``cfg_rst_n`` falls
      - A ``reg_ack`` that is already high is sampled normally at edge 3. From edge 3 the
        ``cfg_clk`` side is cleared, ``reg_ack`` is low and ``reg_req`` is ignored. Lookups, writes
@@ -370,7 +380,8 @@ length of each pin is derived in the Specification, section Resets.
    * - ``cfg_rst_n`` during a command that waits for the engine
      - The command is cancelled. It has no effect and is not acknowledged.
    * - ``cfg_rst_n`` during a command already accepted, or a read or write already performed
-     - It completes with its effect and without acknowledge. ``COMMAND_STATUS`` shows the outcome.
+     - It completes with its effect and without acknowledge, once and never after the next
+       transfer has been performed. ``COMMAND_STATUS`` and ``FREE_COUNT`` show the outcome.
    * - ``cfg_rst_n`` rises
      - The ``cfg_clk`` side clears for the last time at edge 2. ``reg_req`` is sampled at edge 3, or
        at edge 4 when the reset was sampled low at only two edges and the core had acknowledged a
@@ -393,12 +404,16 @@ Obligations of the neighbouring units
 * The host waits for ``COMMAND_STATUS`` busy to read 0 after an append before it writes entries into
   the new block, because writes to a block that is still filling are dropped.
 * Both reset pins are held low for at least their minimum lengths.
+* Software treats every core reset as the loss of all tables, including a command whose
+  ``reg_ack`` arrives after the reset.
+* After ``cfg_rst_n`` the host reads ``COMMAND_STATUS`` and ``FREE_COUNT`` to learn whether a
+  command cut by the reset took effect.
 
 Slice ports
 ===========
 
-``mpa_slice`` has these ports, all on its spine-facing edge. ``LOCAL_BITS`` is 3 at eight slices
-and 4 at four.
+``mpa_slice`` has these ports, all on its spine-facing edge. ``LOCAL_BITS`` is 3, because a slice
+holds eight blocks at either pool size.
 
 .. list-table::
    :header-rows: 1

@@ -9,8 +9,13 @@ a descriptor array, and each of the four result ports returns hit, action pointe
 register port, and an update engine writes entries through a valid/ready write port.
 
 The top level is ``mpa_pool``. The hardened partition is ``mpa_slice``, placed eight times from one
-abstract as ``u_slice0`` to ``u_slice7``. The design is built on ASAP7 for 1.35 GHz. The ports, their
-timing and the outcome of every meeting of requests are given in the Interface document.
+abstract. The design is built on ASAP7 for 1.35 GHz. The ports, their timing and the outcome of
+every meeting of requests are given in the Interface document.
+
+``u_slice0`` to ``u_slice3`` are instances of ``mpa_pool`` itself. ``u_slice4`` to ``u_slice7`` exist
+only at eight slices and stand in the generate block ``upper_pairs``, because SystemVerilog gives a
+conditional instance a scope of its own. Their paths are therefore ``upper_pairs.u_slice4`` to
+``upper_pairs.u_slice7``, and scripts and constraints that name a slice must use these paths.
 
 Rows and SEC-DED
 ================
@@ -162,25 +167,37 @@ Allocation
 ==========
 
 A block is FREE, FILLING or LIVE. For each block the descriptors hold its state, table, ordinal and
-successor, and for each table its head, tail and length (0 to 64). After reset the free list holds
-blocks 0 to 63 in order. The free list is first in, first out.
+successor, and for each table its head, tail and length (0 to 64).
+
+The free list is first in, first out. After reset it holds every block in order (0 to 63 at eight
+slices), and a released block joins its tail. Blocks that were never used are therefore issued
+first, in order, and released blocks follow in the order of their release. The engine counts the
+never-used blocks and links the released ones through their successor fields, which gives the same
+order.
 
 You start a command by writing ``COMMAND`` (see Register map). The engine runs one command at a
-time and accepts a command only when it is idle. Let a be the edge at which the engine accepts it.
+time. When it is idle and a command waits, it reads the commanded table's descriptors for one cycle
+and accepts the command at the next edge. Let a be the edge at which the engine accepts it.
 
-Append on table t pops the head of the free list and marks that block FILLING with ordinal
+Append on table t pops the head of the free list at edge a and marks that block FILLING with ordinal
 length(t). Zero write i (row i, all 128 bits zero) is at TX at edge a+1+i, so the last one is at TX
 at edge a+256. The block is committed at edge a+257, as the last zero write leaves TX. At the commit
 the block is linked after the tail (or becomes the head), the tail and length move and the block
-turns LIVE. A lookup sampled at edge a+257 or later sees the block. Because writes and lookups take
-the same stages from TX to the macros, such a lookup reaches the macros after the last zero write.
+turns LIVE. A lookup sampled or a write accepted at edge a+257 or later sees the block. Because
+writes and lookups take the same stages from TX to the macros, such a lookup reaches the macros
+after the last zero write.
 
-Release on table t turns the tail block FREE at edge a, so a lookup sampled at edge a or later
-misses. The length drops by one, and the new tail is the LIVE block of table t with ordinal
-length(t)-2 before the release (the table becomes empty at length 0). The engine then holds the
-block for 16 cycles and pushes it on the tail of the free list at edge a+16. The last lookup that
-translated to the block was sampled at edge a-1 and has returned by edge a+11, so the block is never
-reissued while a lookup to it is in flight.
+Release on table t turns the tail block FREE and lowers the length at edge a, so a lookup sampled at
+edge a or later misses. The released block keeps its table and ordinal. The engine finds the LIVE
+block of table t with ordinal length(t)-2 (counted before the release) and writes it as the new tail
+at edge a+2. A table that the release empties keeps its old head and tail. The engine then holds
+the block and pushes it on the tail of the free list at edge a+16.
+
+The hold-off must exceed the 10 edges from TM to OUT. The last lookup that translated to the block
+was sampled at edge a-1, reads the macros at edge a+4 and loads OUT at edge a+10, and the block can
+be reissued at edge a+18 at the earliest. The pipeline model fails with a hold-off equal to its own
+TM to OUT time (Protocol models, section Checks seen to fail), so the 16 cycles leave 6 cycles of
+margin.
 
 .. list-table::
    :header-rows: 1
@@ -191,15 +208,16 @@ reissued while a lookup to it is in flight.
      - Next command accepted at
    * - Append
      - edge a+257 (commit)
-     - a+258 at the earliest
+     - a+259 at the earliest
    * - Release
      - edge a+16 (push)
-     - a+17 at the earliest
+     - a+18 at the earliest
    * - Either, with an error
      - not busy
-     - a+1 at the earliest
+     - a+2 at the earliest
 
-Append with an empty free list (result 1) and release of an empty table (result 2) change nothing.
+Append with an empty free list (result 1) and release of an empty table (result 2) change no
+descriptor.
 
 Write lane
 ==========
@@ -209,9 +227,9 @@ is encoded on entry. Inject value 1 then flips the row bit at ``INJECT_POSITION`
 flips that bit and the bit at ``INJECT_POSITION`` [14:8], and value 3 acts as 0. The position is
 taken when the write is accepted. The write joins a buffer of four entries.
 
-Every cycle, each buffered write is translated again against the LIVE descriptors, so it never lands
-in a block released while it waited. A write accepted at edge k is first translated at edge k+1 and
-can first issue at TX at edge k+2. At each TX edge the following apply:
+Each buffered write is translated again against the LIVE descriptors at every edge, and the lane
+uses the translation of the previous edge. A write accepted at edge k is first translated at edge
+k+1 and can first issue at TX at edge k+2. At each TX edge the following apply:
 
 #. A zero-fill write takes the lane whenever the engine is filling, so no entry write issues during
    the 256 cycles of a fill.
@@ -226,13 +244,17 @@ waits until a cycle without such a lookup, while writes to other blocks pass it.
 within a block, so two writes to one row land in the order in which they were accepted. Writes to
 different blocks can land out of order.
 
-``write_ready`` is a register. It is high in the cycle after edge e when the core's reset is not
-asserted in that cycle and the buffer held at most two writes before edge e. The buffer can then take the
-write of the next edge, so it never overflows, and four writes to a busy block fill it and hold
-``write_ready`` low.
+``write_ready`` is a register ANDed with the output of the core's reset synchroniser. At every edge
+the register is loaded with 1 when fewer than four writes remain in the buffer after that edge. The
+count includes the write accepted at that edge and leaves out the writes that issue or are dropped
+at it. The buffer therefore holds four writes at most. ``write_ready`` falls at the edge that
+accepts the fourth and rises at the edge at which one of the four leaves, so four writes to a busy
+block hold it low. Its edges around a reset are given in the Interface document, section Resets.
 
-A write that issued before its block was released can still land in that block. This is harmless,
-because a reissued block is zero-filled before it turns LIVE again.
+A write translated just before its block is released can still issue at TX at edge a+1 and land in
+the released block. A buffered write to that block that has not issued by then is dropped at edge
+a+2. The landing is harmless, because the block returns to the free list only after the hold-off and
+a reissued block is zero-filled before it turns LIVE again.
 
 Register port
 =============
@@ -247,10 +269,13 @@ by the synchronised levels, and none of them is reset.
 * The ``cfg_clk`` side starts a transfer only when it sees acknowledge low and ``blocked`` low. On
   seeing acknowledge high it raises ``reg_ack`` for one cycle with ``reg_rdata``, both straight from
   ``cfg_clk`` flops, and drops the request.
-* The ``clk`` side performs a register read or write at the first edge at which it sees the request
-  high. A write to ``COMMAND`` is performed only when the engine accepts it. If the synchronised
-  request falls before that, the waiting command is cancelled with no effect and no acknowledge. A
-  command once accepted runs to its end.
+* Let s be the first ``clk`` edge after which the request synchroniser shows the request high. The
+  ``clk`` side takes the held transfer at edge s+1. A read returns the registers as they are after
+  edge s+1, a register write takes effect at edge s+3, and the acknowledge rises at edge s+3.
+* A write to ``COMMAND`` is performed only when the engine accepts it, at edge s+3 when the engine
+  is idle, and the acknowledge rises at that edge. If the synchronised request falls before that,
+  the waiting command is cancelled with no effect and no acknowledge. A command once accepted runs
+  to its end.
 
 The ``clk`` side has a ``blocked`` flag, which the core reset sets. Every reset cycle also loads a
 counter with 32, which counts down after the reset. ``blocked`` clears at the first ``clk`` edge at
@@ -263,29 +288,34 @@ The counter is needed because the request synchroniser can still show a low take
 request be performed, and the ``cfg_clk`` side, which has seen ``blocked``, then raises it again, so
 the command is performed twice. The wait must exceed the time for the ``cfg_clk`` side to see
 ``blocked`` and drop its request: two ``cfg_clk`` periods plus the synchronisers, 15 ``clk`` cycles at
-the design clocks (the message model fails below 15). The RTL uses 32, and the rule holds while a
-``cfg_clk`` period spans 3 to 14 ``clk`` periods (6.75 at the design clocks).
+the design clocks (the message model fails below 15). The RTL uses 32.
+
+The register port is correct while a ``cfg_clk`` period spans 3 to 14 ``clk`` periods, which is 6.75
+at the design clocks. The message model passes with a period of 3 to 4, 6 to 7, 10 to 11 and 14 to
+15 ``clk`` edges, and fails with 1 to 2 and with 15 to 16.
 
 A transfer in progress whose request is up while the ``cfg_clk`` side sees ``blocked`` high and
 acknowledge low drops its request. It raises it again once it sees ``blocked`` and acknowledge both
 low. If it sees acknowledge high before that, the transfer is complete and is acknowledged to the
 host as usual. This last rule is needed because the ``cfg_clk`` side can see a ``blocked`` that the
 ``clk`` side has already cleared, after the ``clk`` side has performed the request. The acknowledge
-is then still high when the ``cfg_clk`` side samples it, because the ``clk`` side raises it within
-four ``clk`` cycles of seeing the request, less than one ``cfg_clk`` period, and drops it only after
-seeing the request low. Raising the request again would perform the transfer twice.
+is then still high when the ``cfg_clk`` side samples it, because the ``clk`` side raises it three
+edges after its synchroniser shows the request, less than one ``cfg_clk`` period, and drops it only
+after seeing the request low. Raising the request again would perform the transfer twice.
 
-The host's transfer is therefore acknowledged only on a real acknowledge, and an acknowledged
-command has always taken effect. A transfer that was performed just before a core reset can still be
-acknowledged, and its effect is then cleared with the rest of the core.
+The host's transfer is therefore acknowledged only on a real acknowledge. An acknowledged command
+was performed exactly once after the last core reset that came before the core raised its
+acknowledge. A core reset that strikes later, while the acknowledge crosses to ``cfg_clk``, clears
+the command's effect with the rest of the core, and the host still sees ``reg_ack``. Software must
+therefore treat every core reset as the loss of all tables.
 
 Register map
 ============
 
 Addresses are word addresses of 32-bit registers. Unmapped addresses read 0, and writes to them and
 to read-only registers are ignored. Fields not listed read 0. A counter marked WC is cleared by a
-write of any value, and a count in the same cycle as the clear may be kept or lost. Counters saturate
-at 0xFFFF_FFFF.
+write of any value. The clear acts before the counts of its own cycle, which are kept. Counters
+saturate at 0xFFFF_FFFF.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +335,7 @@ at 0xFFFF_FFFF.
      - ``CONFIG``
      - RO
      - 0x0040_4008
-     - [7:0] ``NUM_SLICES``, [15:8] blocks (64), [23:16] tables (64)
+     - [7:0] ``NUM_SLICES``, [15:8] blocks (``BLOCKS``), [23:16] tables (64)
    * - 0x0002
      - ``COMMAND``
      - WO
@@ -321,7 +351,7 @@ at 0xFFFF_FFFF.
    * - 0x0004
      - ``FREE_COUNT``
      - RO
-     - 64
+     - ``BLOCKS``
      - [6:0] blocks on the free list
    * - 0x0006
      - ``INJECT_POSITION``
@@ -365,10 +395,14 @@ at 0xFFFF_FFFF.
      - 0
      - [1:0] state (0 FREE, 1 FILLING, 2 LIVE), [13:8] table, [21:16] ordinal, [29:24] successor
 
-``CONFIG`` reads 0x0040_4004 at four slices. When a table is empty, its head and tail may read any
-value. A block's table and ordinal have meaning only while it is FILLING or LIVE, and its successor
-only while it is LIVE and not the tail of its table. A FREE block that is in its hold-off is not
-counted in ``FREE_COUNT``.
+``BLOCKS`` is 64 at eight slices and 32 at four. At four slices ``CONFIG`` reads 0x0040_2004 and
+``BLOCK`` b reads 0 for b of 32 or more.
+
+When a table is empty, its head and tail may read any value (the RTL keeps those that it had before
+the release that emptied it). A FREE block keeps the table and ordinal that it had when it was
+released, or 0 if it was never used. A block's successor has meaning only while the block is LIVE
+and not the tail of its table. A FREE block that is in its hold-off is not counted in
+``FREE_COUNT``.
 
 Clocks and modes
 ================
@@ -410,24 +444,30 @@ Core reset alone
 
 Let edge A be the first ``clk`` edge at which the synchroniser samples ``rst_n`` low. The core's
 reset is asserted after edge A+1, and the core's registers load their reset values at edge A+2 and
-at every later edge while it lasts.
+at every later edge while it lasts. The descriptors and the register bank take the reset through one
+more flop, to share the load of the reset net, so they clear from edge A+3 and one edge longer after
+the release. Nothing reads or writes them in that extra edge, so the ports do not show it.
 
 * The descriptors, the free list (blocks 0 to 63 in order), the engine, the write buffer, the
   pipeline valids and the record, the counters, ``LAST_UNCORRECTABLE``, ``COMMAND``,
   ``COMMAND_STATUS`` and ``INJECT_POSITION`` return to their reset values. Every table is empty.
-* ``write_ready`` falls at edge A+1, so no write is accepted while the reset is asserted.
+* ``write_ready`` falls at edge A+1, so no write is accepted while the reset is asserted. A write
+  accepted at edge A+1 is discarded at edge A+2 with the rest of the buffer.
 * Lookups are ignored, and lookups and writes in flight are discarded (see the Interface document,
   section Resets).
-* ``blocked`` is set, its counter is loaded and the acknowledge is cleared. A command waiting for the engine is dropped
-  with the rest of the ``clk`` side, and the ``cfg_clk`` side raises its request again after the
-  reset.
+* ``blocked`` is set, its counter is loaded and the acknowledge is cleared. A command waiting for
+  the engine is dropped with the rest of the ``clk`` side, and the ``cfg_clk`` side raises its
+  request again after the reset.
 * The macros are not reset. Their stale contents are harmless, because every block is zero-filled
   before it turns LIVE.
 * The top holds every slice's ``clock_enable`` high during the reset and after it (see Clock
   gating), so each slice's own reset flop can both rise and fall.
 
-The ``cfg_clk`` side keeps running. The core leaves reset one edge after the synchroniser samples
-``rst_n`` high again.
+The ``cfg_clk`` side keeps running. Let edge R be the first edge at which the synchroniser samples
+``rst_n`` high again. The core's registers clear for the last time at edge R+1, so the first lookup
+and the first write are taken at edge R+2. ``blocked`` clears at edge R+34 at the earliest, so the
+``clk`` side takes its first register transfer at edge R+35 and performs it at edge R+37 at the
+earliest.
 
 Register port reset alone
 -------------------------
@@ -443,13 +483,17 @@ any accepted command undisturbed.
 * A register read or write that the ``clk`` side has already performed keeps its effect, and its
   acknowledge is lost.
 
+A transfer cut by ``cfg_rst_n`` therefore takes effect once or not at all, and never after the next
+transfer has been performed. The message model checks both, and the host learns the outcome from
+the registers (Interface, section Obligations of the neighbouring units).
+
 Both resets together
 --------------------
 
 Each reset has its own effect as above, and the order in which they are asserted or released is
 free. The ``clk`` side clears ``blocked`` once it is out of reset, its counter has run out and it sees
-the request low, which the ``cfg_clk`` reset ensures. The first transfer after both is the later of the two rules in the
-Interface document, section Resets.
+the request low, which the ``cfg_clk`` reset ensures. The first transfer after both follows the later
+of the two rules in the Interface document, section Resets.
 
 Minimum length of rst_n
 -----------------------
@@ -471,8 +515,8 @@ pipeline and the register port's handshake.
 #. Every valid register of the 12 stages and the record has a reset, and the result's valid comes
    from the top's record. The reset need not last the pipeline's depth.
 #. ``blocked`` is set at the first reset edge and holds for 32 cycles after the reset and until the
-   ``clk`` side sees the request low, so the ``cfg_clk`` side learns of the reset however short it is. The ``cfg_clk`` period does not
-   enter the minimum.
+   ``clk`` side sees the request low, so the ``cfg_clk`` side learns of the reset however short it
+   is. The ``cfg_clk`` period does not enter the minimum.
 
 Three sampled edges, plus one period for the edge that may fall inside the window, give a minimum of
 **4** ``clk`` **cycles** (2.96 ns at 740 ps) for a pin driven without relation to ``clk``.
@@ -484,8 +528,9 @@ Minimum length of cfg_rst_n
    synchroniser flops and the edge that acts), which is 2.2 ns and less than one ``cfg_clk`` period.
    It then cancels a waiting command, or drops an acknowledge one edge later. An acknowledge is
    therefore low before edge C+3 and stays low, even one raised by a command accepted just before
-   the ``clk`` side saw the request fall. This needs a ``cfg_clk`` period longer than four ``clk``
-   periods with the synchroniser's margins (5 ns against 2.96 ns).
+   the ``clk`` side saw the request fall. This argument takes a ``cfg_clk`` period longer than four
+   ``clk`` periods with the synchroniser's margins (5 ns against 2.96 ns). The message model, run at
+   this minimum, also passes with 3 to 4 ``clk`` periods in a ``cfg_clk`` period.
 #. The acknowledge and ``blocked`` synchronisers on the ``cfg_clk`` side have no reset. At edge j
    the ``cfg_clk`` side acts on the value sampled at edge j-2. A new request must not be raised on a
    view that shows acknowledge low while an old acknowledge is still to be sampled, or the new
@@ -518,6 +563,57 @@ clocked at 1.35 GHz, so an ungated macro costs nearly as much as a busy one.
 Pipeline registers load only with valid data and descriptors only on commands, so synthesis infers
 enable gates at both levels. With no traffic, the top's clock tree, the gates and leakage remain,
 and the standard-cell power must stay within 15% of its full-load figure.
+
+Size
+====
+
+The sizes below come from synthesis, before scan insertion, buffering and repair. A slice's cells
+include its 16 macros and 9 clock gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 22 22
+
+   * - Level
+     - Cells
+     - Registers
+     - Standard-cell area
+     - Estimate
+   * - ``mpa_slice``
+     - 17,787
+     - 3,881
+     - 2,632 um\ :sup:`2`
+     - 34,000 cells
+   * - ``mpa_pool``, own logic
+     - 42,611
+     - 9,006
+     - 6,090 um\ :sup:`2`
+     - 30,000 cells
+   * - Pool, eight slices
+     - 184,907
+     - 40,054
+     - 27,148 um\ :sup:`2`
+     - about 300,000 cells
+
+The pool comes to about 185,000 cells against the planned 300,000. ``NUM_SLICES`` stays 8, because 8
+is the largest accepted value and comes nearest the plan. Four slices would give at most about
+114,000 cells (four slices and the top's logic at its eight-slice size). The gap is left as it is.
+No logic is added to reach the planned size, and no function is cut.
+
+The counts differ from the estimates for three reasons.
+
+* The slice carries the request keys only as far as MR, in its port region. Each block lane takes
+  the difference between the stored key and the request key into EC and compares it with the
+  correction mask in CK, so no lane holds a key of its own. The slice has 3,881 registers where the
+  estimate from the stage registers gave about 4,600.
+* ASAP7 has many compound AND-OR cells, and much of the steering and of the descriptor updates
+  maps to them (4,521 AO32 cells in a slice and 12,276 in the top), so a function takes few cells.
+* The top's translation is larger than planned. It compares the table and ordinal (12 bits) of 4
+  lookups, 4 buffered writes and the incoming write with each of the 64 descriptors, which takes
+  576 comparators.
+
+The top's own logic takes 6,090 um\ :sup:`2` of standard cells, against the 4,500 um\ :sup:`2` from
+which the spine is derived in section Floorplan.
 
 Floorplan
 =========
@@ -636,13 +732,13 @@ chain ends on a synchroniser's first stage, and no chain reaches 3,000 flops.
      - Derivation
    * - ``mpa_slice``
      - 4
-     - About 4,600 flops (estimate from the stage registers), so about 1,150 a chain. Two slice
-       chains fit one top chain with room to spare (2,300).
+     - 3,881 flops (see Size), so about 970 a chain. Two slice chains fit one top chain with room to
+       spare (about 1,940).
    * - ``mpa_pool``
      - 24
      - Chains 0 to 22 are ``clk`` chains that pass through the slices' 32 chains and take the top's
-       own 9,100 flops (estimate), about 2,000 flops each. Chain 23 holds the ``cfg_clk`` side of the
-       register port.
+       own ``clk`` flops, about 1,740 flops each from the 40,054 registers of the pool. Chain 23
+       holds the ``cfg_clk`` side of the register port.
 
 A slice brings its chains out on ``scan_in[3:0]`` and ``scan_out[3:0]``, and the top stitches them
 into its own chains on ``scan_in[23:0]`` and ``scan_out[23:0]``. In the RTL the scan outputs are tied

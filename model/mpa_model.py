@@ -9,6 +9,7 @@ ROWS = 256
 PORTS = 4
 LATENCY = 12
 HOLD_OFF = 16
+NEW_TAIL_EDGE = 2
 BUFFER_DEPTH = 4
 COUNTER_MAX = 0xFFFF_FFFF
 
@@ -150,6 +151,7 @@ class PoolModel:
         self.blocks = LOCAL_BLOCKS * num_slices
         self.memory = [[0] * ROWS for _ in range(self.blocks)]
         self.pending_command = None
+        self.prepared = False
         self.edge = 0
         self.accept_edge = None
 
@@ -172,7 +174,9 @@ class PoolModel:
         self.length = [0] * TABLES
         self.live = {}
         self.free_list = deque(range(self.blocks))
+        self.fresh_next = 0
         self.engine = None
+        self.prepared = False
         self.last_command = 0
         self.last_result = RESULT_OK
         self.last_block = 0
@@ -195,16 +199,15 @@ class PoolModel:
         lookups = list(lookups) + [None] * (PORTS - len(lookups))
         accepted = write is not None and self.write_ready
         reset_next = not self.pin_sample
-        count_before = len(self.buffer)
 
         if self.reset:
             self.clear_core()
         else:
             self.clock_core(lookups, write if accepted else None)
 
-        # Load write_ready from the reset that the synchroniser asserts at this edge, so
-        # that it is low in every cycle in which the core's reset is high.
-        self.write_ready = not reset_next and count_before <= BUFFER_DEPTH - 2
+        # Count the writes that stay after this edge, with the one just accepted and without
+        # those that issued or dropped. The reset that rises at this edge forces ready low.
+        self.write_ready = not reset_next and len(self.buffer) < BUFFER_DEPTH
         self.reset = reset_next
         self.pin_sample = rst_n
         self.edge += 1
@@ -308,10 +311,14 @@ class PoolModel:
     def step_engine(self, engine_idle):
         engine = self.engine
 
+        # Read the commanded table in one idle cycle and accept in the next
         if engine_idle:
-            if self.pending_command is not None:
+            if self.pending_command is not None and self.prepared:
                 self.accept_command(*self.pending_command)
                 self.pending_command = None
+                self.prepared = False
+            else:
+                self.prepared = self.pending_command is not None
         elif engine.kind == "fill":
             engine.count += 1
             if engine.count == ROWS:
@@ -321,9 +328,22 @@ class PoolModel:
             self.engine = None
         elif engine.kind == "hold":
             engine.count -= 1
+            if engine.count == HOLD_OFF - NEW_TAIL_EDGE and self.length[engine.table]:
+                self.tail[engine.table] = self.live[(engine.table, self.length[engine.table] - 1)]
             if engine.count == 0:
-                self.free_list.append(engine.block)
+                self.push_free(engine.block)
                 self.engine = None
+
+    # Link a released block after the last released block still on the free list
+    def push_free(self, block):
+        if self.free_list and self.free_list[-1] < self.fresh_next:
+            self.successor[self.free_list[-1]] = block
+        self.free_list.append(block)
+
+    def pop_free(self):
+        block = self.free_list.popleft()
+        self.fresh_next = max(self.fresh_next, block + 1)
+        return block
 
     def accept_command(self, operation, table):
         self.last_command = operation << 8 | table
@@ -334,7 +354,7 @@ class PoolModel:
             if not self.free_list:
                 self.last_result = RESULT_NO_FREE_BLOCK
                 return
-            block = self.free_list.popleft()
+            block = self.pop_free()
             self.state[block] = FILLING
             self.block_table[block] = table
             self.ordinal[block] = self.length[table]
@@ -343,12 +363,11 @@ class PoolModel:
             if self.length[table] == 0:
                 self.last_result = RESULT_TABLE_EMPTY
                 return
+            # free the tail now and move the table's tail later, during the hold-off
             block = self.tail[table]
             self.state[block] = FREE
             del self.live[(table, self.ordinal[block])]
             self.length[table] -= 1
-            if self.length[table]:
-                self.tail[table] = self.live[(table, self.length[table] - 1)]
             self.engine = Engine("hold", block, table, HOLD_OFF)
 
         self.last_result = RESULT_OK
@@ -365,13 +384,14 @@ class PoolModel:
         self.live[(table, self.ordinal[block])] = block
 
     # Register transfers are modelled at the command level. The delay of the crossing
-    # between clocks is left out, and a waiting command is taken at the first idle edge.
+    # between clocks and the hold of blocked after a core reset are left out.
     @property
     def command_waiting(self):
         return self.pending_command is not None
 
     def cancel_command(self):
         self.pending_command = None
+        self.prepared = False
 
     def register_write(self, address, value):
         if address == COMMAND:

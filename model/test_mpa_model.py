@@ -32,10 +32,15 @@ def started_model(num_slices=8):
     return model
 
 
-def run_command(model, operation, table):
+def start_command(model, operation, table):
     model.register_write(COMMAND, operation << 8 | table)
     while model.command_waiting:
         model.step()
+    return model.accept_edge
+
+
+def run_command(model, operation, table):
+    start_command(model, operation, table)
     while model.register_read(COMMAND_STATUS) & 1:
         model.step()
     return model.register_read(COMMAND_STATUS)
@@ -95,6 +100,17 @@ def test_block_mapping():
     assert started_model(4).place(29) == (1, 7)
     assert started_model(8).register_read(CONFIG) == 0x0040_4008
     assert started_model(4).register_read(CONFIG) == 0x0040_2004
+    assert started_model(4).register_read(FREE_COUNT) == 32
+
+
+def test_four_slice_block_registers():
+    model = started_model(4)
+    for _ in range(32):
+        run_command(model, APPEND, 2)
+    assert run_command(model, APPEND, 2) >> 8 & 3 == RESULT_NO_FREE_BLOCK
+    assert model.register_read(BLOCK_BASE + 31) == 31 << 16 | 2 << 8 | LIVE
+    assert model.register_read(BLOCK_BASE + 32) == 0
+    assert model.register_read(BLOCK_BASE + 63) == 0
 
 
 def test_allocation_order():
@@ -129,9 +145,7 @@ def test_release_hold_off():
     assert model.register_read(FREE_COUNT) == 0
 
     # release block 63 (tail of table 7) and ask for it back at once
-    model.register_write(COMMAND, RELEASE << 8 | 7)
-    model.step()
-    accepted = model.accept_edge
+    accepted = start_command(model, RELEASE, 7)
     model.register_write(COMMAND, APPEND << 8 | 20)
     while model.edge <= accepted + HOLD_OFF:
         assert model.register_read(FREE_COUNT) == 0
@@ -139,10 +153,12 @@ def test_release_hold_off():
         assert model.command_waiting
         model.step()
 
-    # the push lands at the sixteenth edge, the next command one edge later
+    # the push lands at the sixteenth edge, the next command two edges later
     assert model.register_read(FREE_COUNT) == 1
     model.step()
-    assert model.accept_edge == accepted + HOLD_OFF + 1
+    assert model.command_waiting
+    model.step()
+    assert model.accept_edge == accepted + HOLD_OFF + 2
     assert model.register_read(COMMAND_STATUS) == 63 << 16 | RESULT_OK << 8 | 1
     assert model.register_read(BLOCK_BASE + 63) & 3 == FILLING
 
@@ -164,11 +180,57 @@ def test_lookup_latency():
     assert results[3].valid and not results[3].hit and results[3].action == 0
 
 
+def test_command_acceptance():
+    model = started_model()
+
+    # an append holds the next command through its fill and commit
+    first = start_command(model, APPEND, 4)
+    second = start_command(model, APPEND, 4)
+    assert second == first + FILL_ROWS + 3
+    while model.register_read(COMMAND_STATUS) & 1:
+        model.step()
+
+    # a release moves the tail two edges after it is accepted
+    accepted = start_command(model, RELEASE, 4)
+    model.register_write(COMMAND, RELEASE << 8 | 30)
+    tails = []
+    while model.command_waiting:
+        tails.append(model.register_read(TABLE_BASE + 4) >> 8 & 0x3F)
+        model.step()
+    assert tails[:3] == [1, 1, 0]
+    assert model.accept_edge == accepted + HOLD_OFF + 2
+
+    # an error leaves the engine idle, so the next command follows two edges later
+    error = model.accept_edge
+    assert model.register_read(COMMAND_STATUS) == RESULT_TABLE_EMPTY << 8
+    assert start_command(model, RELEASE, 31) == error + 2
+
+
+def test_released_blocks():
+    model = started_model()
+    for table in (5, 5, 9):
+        run_command(model, APPEND, table)
+
+    # a released block keeps its table and ordinal, and its successor links the free list
+    run_command(model, RELEASE, 5)
+    assert model.register_read(BLOCK_BASE + 1) == 1 << 16 | 5 << 8 | FREE
+    run_command(model, RELEASE, 9)
+    assert model.register_read(BLOCK_BASE + 1) >> 24 == 2
+    run_command(model, RELEASE, 5)
+    assert model.register_read(BLOCK_BASE + 0) & 0xFFFF == 5 << 8 | FREE
+
+    # an emptied table keeps its head and tail
+    assert model.register_read(TABLE_BASE + 5) == 0
+    assert model.register_read(TABLE_BASE + 9) == 2 << 8 | 2
+
+    # never-used blocks leave first, then the released ones in release order
+    blocks = [run_command(model, APPEND, 12) >> 16 & 0x3F for _ in range(64)]
+    assert blocks == list(range(3, 64)) + [1, 2, 0]
+
+
 def test_commit_visibility():
     model = started_model()
-    model.register_write(COMMAND, APPEND << 8 | 6)
-    model.step()
-    accepted = model.accept_edge
+    accepted = start_command(model, APPEND, 6)
     commit = accepted + FILL_ROWS + 1
 
     # writes to the new ordinal are dropped until the commit edge
@@ -308,6 +370,23 @@ def test_write_order_within_block():
     settle(model)
     result = look_up(model, [Lookup(1, 4, 40)])[0]
     assert result.hit and result.action == 401
+
+
+def test_write_ready_counts_departures():
+    model = started_model()
+    run_command(model, APPEND, 1)
+
+    # fill the buffer behind a block that is read in every cycle
+    hot = [Lookup(1, 9, 0)]
+    for row in range(4):
+        put(model, Write(1, row, row, 1), hot)
+    assert not model.step(hot).write_ready
+
+    # ready rises at the edge at which the first write leaves
+    while len(model.buffer) == 4:
+        out = model.step()
+        assert out.write_ready == (len(model.buffer) < 4)
+    assert len(model.buffer) == 3
 
 
 @pytest.mark.parametrize("inject", [0, 3])
