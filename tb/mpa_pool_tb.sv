@@ -878,7 +878,7 @@ module mpa_pool_tb;
   function automatic void set_clk_period(real period_ns);
     clk_period_ns = period_ns;
     clk_half_ps = int'(period_ns * 500.0);
-    // keep edges on a 10 ps grid, away from the other clock and the resets
+    // Keep edges on a 10 ps grid, away from the other clock and the resets
     clk_half_ps = clk_half_ps - (clk_half_ps % 5);
   endfunction
 
@@ -1459,11 +1459,45 @@ module mpa_pool_tb;
     for (int index = 0; index < BLOCKS; index++)
       check_block_register(index);
 
-    // Look up every block, and past each table's length
+    // Two clean entries in every block, then one with a flipped bit and one with two
     foreach (tables[index])
       write_entries(tables[index], 0, 2);
+    for (int group = 0; group < 4; group++) begin
+      int first_bit;
+      int second_bit;
+      case (group)
+        0: first_bit = random.below(88);
+        1: first_bit = 88 + random.below(32);
+        2: first_bit = 120 + random.below(8);
+        default: first_bit = random.below(128);
+      endcase
+      do
+        second_bit = random.below(128);
+      while (second_bit == first_bit);
+      write_register(REG_INJECT, {17'd0, 7'(second_bit), 1'b0, 7'(first_bit)});
+      for (int index = group; index < TABLES; index += 4) begin
+        queue_write(tables[index], pick_new_row(tables[index], 0), random.key(), random.action(), 2'd1);
+        queue_write(tables[index], pick_new_row(tables[index], 0), random.key(), random.action(), 2'd2);
+      end
+      drain_writes();
+    end
+
+    // Look up every block, and past each table's length
     settle();
     sweep_entries(tables);
+    for (int index = 0; index < 4; index++) begin
+      int block_id;
+      int table_id;
+      int row;
+      block_id = (index == 0 ? 21 : index == 1 ? 42 : index == 2 ? 63 : 12) % BLOCKS;
+      table_id = block_table[block_id];
+      row = entry_rows[table_id * ORDINALS][3];
+      @(clock_step);
+      schedule_lookup(clk_edge + 1, index, table_id, row, entry_key[table_id * 16384 + row]);
+      cycles(LATENCY + 2);
+      expect_register(REG_LAST_ERROR, 32'h803F_00FF, {1'b1, 9'd0, 6'(block_id), 8'd0, 8'(row)},
+                      "LAST_UNCORRECTABLE");
+    end
     foreach (tables[index]) begin
       old_row[table_head[tables[index]]] = entry_rows[tables[index] * ORDINALS][0];
       old_key[table_head[tables[index]]] = entry_key[tables[index] * 16384 + entry_rows[tables[index] * ORDINALS][0]];
@@ -1476,7 +1510,8 @@ module mpa_pool_tb;
     end
     cycles(LATENCY + 2);
 
-    // Hold-off, seen with a clk slower than the register port
+    // Slow clk to 40 ns for the hold-off check. At 740 ps a register transfer takes far longer than
+    // the 16 cycles of the hold-off, so nothing read back could fall inside it.
     set_clk_period(40.0);
     cycles(2);
     first = tables[5];
@@ -1559,47 +1594,53 @@ module mpa_pool_tb;
     for (int index = 0; index < 8; index++)
       check_block_register(random.below(BLOCKS));
 
-    // Blocks come back in release order; build two multi-block tables
+    // Blocks come back in release order, into four tables of sixteen
     begin
+      int long_tables [$];
       int multi [$];
-      multi = '{tables[3], tables[40], tables[3], tables[40], tables[3], tables[40], tables[3], tables[3]};
+      int shrunk;
+      long_tables = '{tables[3], tables[40], tables[17], tables[58]};
+      for (int index = 0; index < BLOCKS; index++)
+        multi.push_back(long_tables[index % 4]);
       append_all(multi);
-      check_table_register(tables[3]);
-      check_table_register(tables[40]);
+      expect_register(REG_FREE_COUNT, 32'hFFFF_FFFF, 32'd0, "FREE_COUNT");
+      foreach (long_tables[index])
+        check_table_register(long_tables[index]);
+      for (int index = 0; index < BLOCKS; index++)
+        check_block_register(index);
 
       // Reissued blocks hold none of their old entries
-      foreach (multi[index]) begin
-        int block_id;
-        int ordinal;
-        ordinal = index < 6 ? index / 2 : index - 3;
-        block_id = translate(multi[index], ordinal);
+      for (int index = 0; index < BLOCKS; index += PORTS) begin
         @(clock_step);
-        schedule_lookup_expect(clk_edge + 1, 0, multi[index], ordinal * 256 + old_row[block_id] % 256,
-                               old_key[block_id], 1'b0, 32'd0, 1'b0);
+        for (int port = 0; port < PORTS; port++) begin
+          int block_id;
+          block_id = index + port;
+          schedule_lookup_expect(clk_edge + 1, port, block_table[block_id],
+                                 block_ordinal[block_id] * 256 + old_row[block_id] % 256, old_key[block_id],
+                                 1'b0, 32'd0, 1'b0);
+        end
       end
       cycles(LATENCY + 2);
-      for (int ordinal = 0; ordinal < table_length[tables[3]]; ordinal++)
-        check_block_register(translate(tables[3], ordinal));
-      for (int ordinal = 0; ordinal < table_length[tables[40]]; ordinal++)
-        write_entries(tables[40], ordinal, 3);
-      for (int ordinal = 0; ordinal < table_length[tables[3]]; ordinal++)
-        write_entries(tables[3], ordinal, 3);
+      foreach (long_tables[index])
+        for (int ordinal = 0; ordinal < table_length[long_tables[index]]; ordinal++)
+          write_entries(long_tables[index], ordinal, 1);
       settle();
-      sweep_entries('{tables[3], tables[40]});
+      sweep_entries(long_tables);
 
       // Shrink one table and write past its end
-      release_table(tables[3], block);
-      release_table(tables[3], block);
-      check_table_register(tables[3]);
-      queue_write(tables[3], 4 * 256 + 7, random.key(), random.action());
-      queue_write(tables[3], 3 * 256 + 9, random.key(), random.action());
-      entry_rows[tables[3] * ORDINALS + 3].delete();
-      entry_rows[tables[3] * ORDINALS + 4].delete();
+      shrunk = long_tables[0];
+      release_table(shrunk, block);
+      release_table(shrunk, block);
+      check_table_register(shrunk);
+      queue_write(shrunk, 15 * 256 + 7, random.key(), random.action());
+      queue_write(shrunk, 14 * 256 + 9, random.key(), random.action());
+      entry_rows[shrunk * ORDINALS + 14].delete();
+      entry_rows[shrunk * ORDINALS + 15].delete();
       settle();
-      sweep_entries('{tables[3], tables[40]});
-      for (int ordinal = 0; ordinal < 6; ordinal++) begin
+      sweep_entries(long_tables);
+      for (int ordinal = 11; ordinal < 18; ordinal++) begin
         @(clock_step);
-        schedule_lookup(clk_edge + 1, 0, tables[3], ordinal * 256 + 7, random.key());
+        schedule_lookup(clk_edge + 1, 0, shrunk, ordinal * 256 + 7, random.key());
       end
       cycles(LATENCY + 2);
     end
@@ -1689,7 +1730,7 @@ module mpa_pool_tb;
     append_all('{table_id, tables[1]});
     expect_register(REG_INJECT, 32'hFFFF_FFFF, INJECT_RESET, "INJECT_POSITION");
 
-    // Key, action and check byte; deleted entries; values 3 and 0 flip nothing
+    // Flips in the key, action and check byte, deleted entries, and values that flip nothing
     inject = '{1, 1, 1, 1, 1, 2, 2, 2, 2, 2, 2, 2, 2, 1, 2, 3, 0, 2};
     first_bit = '{3, 100, 122, 127, 0, 5, 90, 121, 10, 63, 87, 119, 95, 95, 1, 7, 7, 44};
     second_bit = '{0, 0, 0, 0, 0, 60, 110, 126, 124, 64, 88, 120, 96, 0, 127, 9, 9, 44};
@@ -1749,6 +1790,24 @@ module mpa_pool_tb;
     if (corrected_count == 0 || uncorrectable_count == 0)
       fail("ecc run produced no corrected or no uncorrectable lookups");
     check_counters();
+
+    // Log the row of an uncorrectable read from each port
+    write_register(REG_INJECT, {17'd0, 7'd70, 1'b0, 7'd5});
+    queue_write(tables[1], 8'h5A, random.key(), random.action(), 2'd2);
+    queue_write(tables[1], 8'hA5, random.key(), random.action(), 2'd2);
+    settle();
+    for (int port = 0; port < PORTS; port++) begin
+      for (int index = 0; index < 2; index++) begin
+        int row;
+        row = index == 0 ? 8'h5A : 8'hA5;
+        @(clock_step);
+        schedule_lookup_expect(clk_edge + 1, port, tables[1], row, entry_key[tables[1] * 16384 + row],
+                               1'b0, 32'd0, 1'b1);
+        cycles(LATENCY + 2);
+        expect_register(REG_LAST_ERROR, 32'h803F_00FF, {1'b1, 9'd0, 6'(translate(tables[1], 0)), 8'd0, 8'(row)},
+                        $sformatf("LAST_UNCORRECTABLE after port %0d", port));
+      end
+    end
 
     // Rewriting a row clears its error
     queue_write(table_id, rows[5], entry_key[table_id * 16384 + rows[5]], 32'hCAFE_0001);
