@@ -58,8 +58,8 @@ did not produce the figure.
      - --
      - --
    * - `first-mutants`_
-     - mpa_pool
-     - bench mutants
+     - both
+     - bench mutants 23 of 30, then 28 of 30 (top)
      - --
      - --
      - --
