@@ -612,8 +612,8 @@ The counts differ from the estimates for three reasons.
   lookups, 4 buffered writes and the incoming write with each of the 64 descriptors, which takes
   576 comparators.
 
-The top's own logic takes 6,090 um\ :sup:`2` of standard cells, against the 4,500 um\ :sup:`2` from
-which the spine is derived in section Floorplan.
+The top's own logic takes 6,090 um\ :sup:`2` of standard cells, more than the spine holds, so the
+floorplan adds a southern band (section Floorplan).
 
 Floorplan
 =========
@@ -629,37 +629,44 @@ The macro ``fakeram_256x64`` is 16.72 by 42 um with all its pins on one 42 um ed
      - Size
      - Derivation
    * - Block
-     - 47.4 by 42 um
-     - Two macros with their pin edges facing across a 14 um channel that holds the block lane and
-       about five hold buffers per macro input (2 x 16.72 + 14). The western macro is mirrored.
+     - 47.52 by 42 um
+     - Two macros with their pin edges facing across a 14.08 um channel that holds the block lane and
+       about five hold buffers per macro input (2 x 16.72 + 14.08). The western macro is mirrored.
    * - Band between rows
-     - 22 um
+     - 24 um
      - About 820 wires (lookup and write lanes east, block results west) on M2 and M4. M2 gives
-       7 tracks per 0.27 um row (25.9 per um) and M4 one per 48 nm (20.8 per um), 46.7 tracks per
-       um together. At 80% use, 820 / 0.8 / 46.7 = 21.9 um, which is 81 rows.
+       25.9 tracks per um and M4 20.8, 46.7 together. At 80% use, 820 / 0.8 / 46.7 = 21.9 um,
+       rounded up to whole rows with room for the lanes' own wiring.
    * - Slice width
-     - 230 um
-     - A port region of 40 um at the spine edge plus four blocks (40 + 4 x 47.4 = 229.6).
+     - 230.256 um
+     - A port region of 40.176 um at the spine edge plus four blocks (40.176 + 4 x 47.52).
    * - Slice height
-     - 115 um
-     - Two macro rows and the band (2 x 42 + 22 = 106) plus 4.5 um at the north and south edges for
-       the macros' keep-out and the end of the power straps.
+     - 108 um
+     - Two macro rows and the band (2 x 42 + 24).
    * - Spine
-     - 44 um
-     - The top's own 30,000 cells at about 0.15 um\ :sup:`2` each (estimate) and 60% density take
-       about 7,500 um\ :sup:`2`, which a 44 um spine holds in its southern 170 um beside pair 0. The
-       560-bit request bundle then uses 35% of the spine's 1,600 tracks on M5 and M7.
-   * - Outline width
-     - 510 um
-     - Two slices and the spine (2 x 230 + 44 = 504) plus 3 um at the east and west edges.
-   * - Outline height
-     - 500 um
-     - Four pairs and three channels of 10 um (4 x 115 + 30 = 490) plus 5 um at the north and south
-       edges. The aspect is 1.02, within 0.9 to 1.1.
+     - 44.064 um
+     - The least width on the 0.432 um step that carries the 560-bit request bundle (918 M5 and 688
+       M7 tracks, under half used after the supply straps) and the stations beside the pairs.
+   * - Southern band
+     - 32.4 um
+     - The top's own logic places at about 7,900 um\ :sup:`2` with scan, taps and repair, and some
+       6,600 um\ :sup:`2` of it stands south of the third pair, where the spine has 9,400 um\
+       :sup:`2` of rows, too few to route at 70%. A band across the die below the slices adds
+       16,300 um\ :sup:`2` and lets the 716 south pins fan in.
+   * - Channels between pairs
+     - 10.8 um
+     - The least height on the 2.16 um step above 9.72 um, within the 12 um limit for plain channels.
+   * - Outline
+     - 504.576 by 496.8 um
+     - Two slices and the spine (2 x 230.256 + 44.064) by the band, four slices and three channels
+       (32.4 + 4 x 108 + 3 x 10.8). The aspect is 0.985, within 0.9 to 1.1.
 
-A 44 um spine runs south to north through the centre. Pair j (0 in the south to 3 in the north)
+The slice's size is set by its 16 macros, and its logic is smaller than planned (section Size), so
+it starts at 58.5% utilization (cells, taps and macros over the die) rather than the planned 62%.
+
+The spine runs south to north through the centre. Pair j (0 in the south to 3 in the north)
 holds ``u_slice(2j)`` on the west and ``u_slice(2j+1)`` on the east. The west slices are mirrored
-(MY), so all eight put their pins on the spine. The 10 um channels between pairs hold no logic,
+(MY), so all eight put their pins on the spine. The channels between pairs hold no logic,
 within the 12 um limit for plain channels. Requests, writes, the register port, clocks, resets and
 scan pins enter on the south edge within about 60 um of its centre, and results leave from the
 centre of the north edge.
@@ -683,7 +690,7 @@ of the two levels add. At the typical 0.7 V these are 14 mV and 3.5 mV.
 
 The top's grid is fed from M9. For the drop analysis, the feed points stand on the M9 straps at the
 chip's bump sites, taken as a 50 um pitch for each rail under 16 um pads, and each rail's M9 straps
-are placed so that one runs under every pad of that rail. The 510 by 500 um outline then has about
+are placed so that one runs under every pad of that rail. The 504.6 by 496.8 um outline then has about
 100 feed points per rail, and no point of the die is more than 35 um (half the diagonal of a 50 um
 cell) from one. The top's grid lands on the slice's M5 straps through M6 straps at a fixed pitch
 over the slices, and the slice's own run is fed at exactly those landing points. The drop along the

@@ -41,3 +41,16 @@ Three survivors remain. The saturation of a 32-bit counter is out of reach of a 
 reset values of ``east_valid`` in station 1 and of ``valid_ec`` in one lane differ for one cycle
 after reset, which reaches no output, because a result's valid comes from the top's record. They
 are listed here as misses of the bench, not removed from the design.
+
+At the slice, with the same bench, the check then passed its bar with four survivors::
+
+  survivor 12 (all): rtl/mpa_secded_correct.sv:21: lane[2].u_lane.u_correct.syndrome[2] stuck at 1 in 'syndrome == POSITION'
+  survivor 17 (all): rtl/mpa_secded_correct.sv:21: lane[4].u_lane.u_correct.error_mask[1] stuck at 0
+  survivor 33 (all): rtl/mpa_secded_correct.sv:21: 'syndrome == POSITION' stuck at 0, lane[0].u_lane.u_correct.error_mask
+  survivor 34 (all): rtl/mpa_block_lane.sv:155: 'action != '0' stuck at 1, in the logic of lane[6].u_lane.hit
+
+Each needs a single error at one particular bit position read by one particular lane, or a deleted
+entry looked up in lane 6. The bench injects errors in every block but not at every position in
+every lane, and looks up deleted entries in a few blocks only. These are open misses of the bench:
+the next better test injects a single error at each of the 128 positions in each of the eight
+lanes and looks up a deleted entry in every lane.
