@@ -226,7 +226,10 @@ Findings of the protocol models
      - Serious
      - ``blocked`` is held for 32 cycles after the core reset and then clears at the first edge at
        which the synchronised request is low. The message model passes with a hold of 15 or more.
-     - ``reset_min``, ``core_reset``
-     - Fixed in the RTL. Both runs still pass with the hold removed. The transfers that they run
-       across a minimum-length reset are reads and ``INJECT_POSITION`` writes, which show no double
-       effect, so an append raised across such a reset is still to be added.
+     - ``reset_min``
+     - Fixed. ``reset_min`` appends to an empty table across a minimum-length core reset started at
+       every ``clk`` cycle from three ``cfg_clk`` cycles before the request to six after it, at the
+       run's clock and again with ``clk`` at 1.2 ns, and checks that the table never holds two
+       blocks. With the hold at 0 or 1 it fails at 1.2 ns. At 740 ps the core accepts the first
+       request before the ``cfg_clk`` side withdraws it, so the double does not arise there. Holds
+       of 8 and 14 were not simulated.

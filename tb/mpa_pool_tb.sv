@@ -2126,6 +2126,99 @@ module mpa_pool_tb;
     check_counters();
   endtask
 
+  task automatic append_across_reset(input int kept_table, input int transfer_cycles);
+    real run_period_ns;
+    real periods_ns [2];
+    int steps;
+    int starts;
+    int performed;
+    int lost;
+    run_period_ns = clk_period_ns;
+    periods_ns = '{run_period_ns, 1.2};
+    starts = 0;
+    foreach (periods_ns[period_index]) begin
+
+      // Change the clk period between transfers
+      // At 1.2 ns (4.2 clk cycles per cfg_clk cycle) the core can accept a command just after the
+      // cfg_clk edge that withdraws it, and the acknowledge is then missed. The design clocks never
+      // give that order, so a short blocked hold is caught only at this period.
+      cycles(4);
+      set_clk_period(periods_ns[period_index]);
+      cycles(4);
+      steps = CFG_HALF_PS / clk_half_ps + 1;
+      for (int delay = 0; delay <= transfer_cycles + 3; delay++) begin
+        performed = 0;
+        lost = 0;
+        for (int step = 0; step < steps; step++) begin
+          int table_id;
+          int length;
+          int result;
+          int block;
+          logic [31:0] value;
+          logic [31:0] free_count;
+          bit completed;
+          realtime reset_end;
+          realtime ack_time;
+          table_id = (kept_table + 1 + starts % (TABLES - 1)) % TABLES;
+          starts++;
+
+          // Raise the append three cfg_clk cycles after the reset's count starts
+          @(negedge cfg_clk);
+          fork
+            begin
+              repeat (2) @(negedge cfg_clk);
+              register_transfer(1'b1, REG_COMMAND, {23'd0, 1'b0, 2'd0, 6'(table_id)}, value, completed);
+            end
+            begin
+              cfg_cycles(delay);
+              cycles(step);
+              pulse_core_reset(CORE_RESET_MIN);
+              reset_end = $realtime;
+            end
+          join
+          if (!completed)
+            fail($sformatf("append of table %0d abandoned across a core reset", table_id));
+          ack_time = host_ack_time;
+
+          // Count the append once the engine is idle
+          wait_core_ready();
+          wait_engine_idle();
+          read_register(REG_TABLE + 16'(table_id), value);
+          length = value[22:16];
+          read_register(REG_FREE_COUNT, free_count);
+          if (length > 1)
+            fail($sformatf("append of table %0d performed %0d times, clk %0.2f ns, core reset from cfg_clk cycle %0d of the request plus %0d clk cycles",
+                           table_id, length, periods_ns[period_index], delay - 3, step));
+          if (free_count !== 32'(BLOCKS - length))
+            fail($sformatf("FREE_COUNT %0d with table %0d at length %0d after an append across a core reset",
+                           free_count, table_id, length));
+
+          // Demand the append only when its acknowledge was seen 4 cfg_clk cycles after the reset.
+          // The acknowledge takes up to 3.5 cycles to cross, and an earlier one may belong to a command
+          // that the reset cleared.
+          if (length == 0 && ack_time - reset_end > 4 * 2 * CFG_HALF_PS * 1ps)
+            fail($sformatf("append of table %0d acknowledged %0.1f ns after the core reset but not performed, clk %0.2f ns, reset from cfg_clk cycle %0d of the request plus %0d clk cycles",
+                           table_id, ack_time - reset_end, periods_ns[period_index], delay - 3, step));
+
+          // Bring the model up to the pool
+          if (length == 1) begin
+            model_command(1'b0, table_id, result, block);
+            commit_fill();
+            check_table_register(table_id);
+            performed++;
+          end else begin
+            lost++;
+          end
+        end
+        $display("reset_min: clk %0.2f ns, append with a core reset from cfg_clk cycle %0d of the request, %0d performed once, %0d cleared",
+                 periods_ns[period_index], delay - 3, performed, lost);
+      end
+    end
+    cycles(4);
+    set_clk_period(run_period_ns);
+    cycles(4);
+  endtask
+
   task automatic test_reset_min();
     int tables [$];
     int transfer_cycles;
@@ -2196,9 +2289,12 @@ module mpa_pool_tb;
       end
     end
 
-    // Tables again after the core resets
+    // Append across a minimum core reset
     stop_traffic();
     wait_core_ready();
+    append_across_reset(tables[2], transfer_cycles);
+
+    // Tables again after the core resets
     append_all('{tables[2]});
     write_entries(tables[2], 0, 6);
     settle();
