@@ -39,6 +39,15 @@ did not produce the figure.
      - 15%
      - --
      - --
+   * - `slice-congestion-study`_
+     - mpa_slice
+     - global and trial detailed route
+     - --
+     - --
+     - --
+     - 14.9% to 9.4%
+     - 50,715 to 104
+     - --
    * - `pool-first-placement`_
      - mpa_pool
      - detailed placement
@@ -69,6 +78,7 @@ did not produce the figure.
 
 .. _slice-first-placement: slice-first-placement.rst
 .. _slice-trial-route: slice-trial-route.rst
+.. _slice-congestion-study: slice-congestion-study.rst
 .. _pool-first-placement: pool-first-placement.rst
 .. _message-model-blocked: message-model-blocked.rst
 .. _first-mutants: first-mutants.rst
