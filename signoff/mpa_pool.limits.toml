@@ -80,3 +80,9 @@ max = 12
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline from the slices at 62%: four slices of 120.96 um, three channels of 10.8 um and a
+# southern strip of 10.8 um give 527.04 um, and an aspect of at most 1.1 gives 479.13 um
+[[goal]]
+figure = "die_area_um2"
+max = 253000

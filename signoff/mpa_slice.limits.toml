@@ -1,7 +1,7 @@
 # Pool slice (hardened partition, eight instances of one abstract)
 kind = "block"
 kit = "asap7"
-cells = 68000
+cells = 36000
 
 [[timing.clock]]
 name = "clk"
@@ -26,3 +26,9 @@ ir_drop_pct = 0.5
 # idle figure on every macro; the Liberty's clock energy carries an access
 [power]
 macro_mw.fakeram_256x64 = 0.1
+
+# Outline at the specification's start utilization of 62%: sixteen macros of 16.72 by 42 um
+# (11,235.84 um2) and 3,401.75 um2 of standard cells at RTL freeze, over 0.62
+[[goal]]
+figure = "die_area_um2"
+max = 23610
