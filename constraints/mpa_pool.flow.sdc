@@ -6,10 +6,11 @@
 source [file join [file dirname [info script]] mpa_pool.func.sdc]
 unset_case_analysis [get_ports scan_en]
 
-# Sign-off holds scan_en constant in both modes, so its own paths are never timed there. Here the
-# repair would chase it from the south edge to the northern slices' scan_en pins, which are due
-# 200 ps after the clock, a path of over 400 um that no layout can meet.
-set_false_path -from [get_ports scan_en]
+# scan_en switches only between shift and capture, at the shift clock of 10 ns, and sign-off holds
+# it constant in both modes. Bound its wires to that period rather than the core clock's, so that
+# the tree to the northern slices' scan_en pins, over 400 um from the pin, is built and repaired
+# for slew and load, while no repair chases the 200 ps that the slices' view asks at those pins.
+set_max_delay 10000 -from [get_ports scan_en]
 
 # Hold the clock gates' test enables low, so that the timer checks their enables as it does in
 # functional mode. scan_en itself stays free for the shift paths.

@@ -3,7 +3,7 @@
 source flow/common/open.tcl
 
 # Place the cells for timing and wire length
-global_placement -timing_driven -density $placement_density -random_seed 1
+global_placement -timing_driven -routability_driven -density $placement_density -random_seed 1
 
 # Find the slice inputs that a net reaches, through buffers and inverters
 proc slice_pins_reached {net} {
@@ -78,6 +78,59 @@ foreach target [lsort -integer -index 2 $targets] {
   lappend moved $inst
 }
 puts "Moved [llength $moved] station registers beside the slice pins"
+
+# Move the port registers beside their pins
+# An input has 330 or 370 ps outside the pool, and an output 300 or 370 ps, which leaves no time
+# for the 250 um that the placer puts between the south pins and the request registers. Each
+# flip-flop that a port drives, or that drives a port, through buffers and inverters is put level
+# with its pin, just inside the edge, and held there like the station registers.
+proc flops_reached {net direction} {
+  set flops {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {$direction eq "in" && ![$iterm isInputSignal]} continue
+      if {$direction eq "out" && ![$iterm isOutputSignal]} continue
+      if {[string match BUF* $master_name] || [string match INV* $master_name]} {
+        foreach other [$inst getITerms] {
+          set wanted [expr {$direction eq "in" ? [$other isOutputSignal] : [$other isInputSignal]}]
+          if {$wanted && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+            lappend pending [$other getNet]
+          }
+        }
+      } elseif {[$inst findITerm CLK] ne "NULL" && ![string match ICG* $master_name]} {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin in {D QN Q}} {
+          lappend flops $inst
+        }
+      }
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+set die_height [[$block getDieArea] yMax]
+set port_inset [ord::microns_to_dbu $port_register_inset]
+set port_registers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+  if {[lsearch -exact $port_register_skip [$bterm getName]] >= 0} continue
+  set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set y [expr {$pin_y < $die_height / 2 ? $port_inset : $die_height - $port_inset}]
+  foreach inst [flops_reached $net $direction] {
+    if {[lsearch -exact $moved $inst] >= 0} continue
+    $inst setLocation [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $y
+    lappend moved $inst
+    incr port_registers
+  }
+}
+puts "Moved $port_registers port registers beside their pins"
 
 # Settle the other cells around them
 detailed_placement

@@ -13,22 +13,20 @@ lappend macro_libs $::env(SLICE_VIEWS)_$slice_corner.lib
 lappend block_views $::env(SLICE_VIEWS)
 
 # Outline
-# The die is two slice columns either side of the spine and four slice rows over a southern band,
+# The die is two slice columns either side of the spine and four slice rows over a southern strip,
 # so its size follows from the slice's LEF. The east column starts on a multiple of 0.432 um and
 # every pair on a multiple of 2.16 um, which keeps the slices on the cell sites, the rows and the
-# M4 and M5 tracks, so the slice pins meet the top's tracks in both orientations. The spine and
-# the channels are the least widths that reach those steps: 44.064 um and 10.8 um beside a slice
-# of 230.256 by 108 um, for a die of 504.6 by 496.8 um.
-# The spine carries the request bundle north (about 560 wires) and the stations. It has 918 M5
-# and 688 M7 tracks, so the bundle takes under half of them after the supply straps.
-# The top's own logic synthesizes to about 42,000 cells and 5,900 um2, and places at 7,900 um2
-# with scan flip-flops, taps and repair. Some 6,600 um2 of it stands south of the third pair,
-# where the spine has 9,400 um2 of rows, too few to route at 70%. The southern band adds
-# 16,300 um2 across the die, of which the logic takes the middle 160 um, and room for the 716
-# south pins to fan in to the spine.
-set spine_width_min 44.0
+# M4 and M5 tracks, so the slice pins meet the top's tracks in both orientations. Beside a slice
+# of 194.832 by 120.96 um, channels of 10.8 um and a southern strip of 10.8 um give a height of
+# 527.04 um, and the aspect limit of 1.1 then asks for a width of at least 479.13 um. A spine of
+# 89.856 um, the least that reaches the step, gives a die of 479.52 by 527.04 um (252,726 um2).
+# The spine carries the request bundle north (about 560 wires) and holds all of the top's own
+# logic, about 42,000 cells that place at some 7,900 um2 with scan flip-flops, taps and repair,
+# beside some 43,000 um2 of rows. The southern strip leaves room for the 716 south pins to fan in
+# to the spine.
+set spine_width_min 89.8
 set channel_height_min 9.72
-set south_band_height 32.4
+set south_band_height 10.8
 set pairs 4
 set slice_path_pattern {(?:^|\.)u_slice([0-9]+)$}
 set west_orientation MY
@@ -75,6 +73,34 @@ set clock_cluster_size 24
 set clock_cluster_diameter 30
 set clock_sink_slew 60
 set clock_max_skew 25
+
+# The clock runs from its pin up a trunk of buffers in the spine to taps: one for each pair's
+# station, one for each pair's two slices, and one for the rest of the top's logic. The result
+# chain's registers join the station beside them. Each tap's tree is built on its own and the
+# taps are then delayed to the latest, so that registers of one group share their clock path
+# down to the tap.
+set clock_tap_port clk
+set clock_tap_other_ports {cfg_clk}
+set clock_tap_cell BUFx12_ASAP7_75t_R
+set clock_taps {
+  slices0 {u_slice0 u_slice1}
+  slices1 {u_slice2 u_slice3}
+  slices2 {upper_pairs.u_slice4 upper_pairs.u_slice5}
+  slices3 {upper_pairs.u_slice6 upper_pairs.u_slice7}
+  pair0 g_station?0?.*
+  pair1 g_station?1?.*
+  pair2 g_station?2?.*
+  pair3 g_station?3?.*
+}
+set clock_tap_positional_groups {pair0 pair1 pair2 pair3}
+set clock_trunk_start 20.0
+set clock_trunk_step 90.0
+set clock_tap_by_position {u_result_merge.*}
+set clock_tap_default core
+# A delay cell in the chain adds about 34 ps, so a tap within half of that is left as it is.
+set clock_tap_delay_cell BUFx4_ASAP7_75t_R
+set clock_tap_tolerance 17
+set clock_tap_max_cells 16
 
 # A register clock gate is split into copies, each for at most a cluster's worth of registers
 # within a cluster's diameter, so that no deep tree hangs behind a gate.
@@ -145,9 +171,18 @@ set bump_origins {VDD 25.0 25.0 VSS 50.0 25.0}
 # Taps
 set tap_distance 25
 
+# Port registers
+# The flip-flops at the ports stand this far inside the edge. The clock and reset pins have no
+# port register of their own (their synchronisers stay with the logic that they reset).
+set port_register_inset 4.0
+set port_register_skip {clk cfg_clk rst_n cfg_rst_n scan_en}
+
 # Placement
-# The utilization counts the cells against the rows beside the slices, outside the channels.
-set placement_density 0.55
+# At a density of 0.55 the placer packed translation and the descriptors into 140 um of the spine
+# beside pairs 0 and 1, where global routing overfilled the horizontal layers. At 0.35, and with
+# the placer's routability mode, they spread along the spine. The utilization counts the cells
+# against the rows beside the slices, outside the channels.
+set placement_density 0.35
 set utilization_range {0.10 0.60}
 
 # Scan
