@@ -10,8 +10,8 @@ EQUIV_LIBS = $(shell printf 'source flow/common/platform.tcl\nputs [concat [corn
 
 # Levels
 # The top is proven with the slices as black boxes, since the slice is proven on its own. Its
-# slices' scan inputs are held at 0 in the candidate, as the RTL has them, because a box's pins are
-# compared and the slice's own proof shows that scan_in is not read while scan_en is low.
+# slices' scan inputs are held at 0 in the stitched netlists, as the RTL has them, because a box's
+# pins are compared and the slice's own proof shows that scan_in is not read while scan_en is low.
 EQUIV_LEVELS := mpa_slice mpa_pool
 EQUIV_RTL_mpa_slice = $(mpa_slice_RTL)
 EQUIV_RTL_mpa_pool = $(mpa_pool_RTL) $(SLICE_ONLY_RTL)
@@ -20,19 +20,24 @@ EQUIV_CLOCKS_mpa_pool := clk cfg_clk
 EQUIV_BOXES_mpa_pool := mpa_slice
 EQUIV_TIES_mpa_pool := mpa_slice.scan_in
 
-# From an arbitrary start the gated top found no relation between its registers (INCONCLUSIVE, exit
-# 2), since the candidate may start in a state that the RTL lacks. The top is therefore compared
-# from its reset, both resets held for 16 ticks. The reset leaves the held data registers unset, so
-# they start from values chosen after the reset.
-EQUIV_RESETS_mpa_pool := rst_n cfg_rst_n
-EQUIV_UNSET_mpa_pool := chosen_after_reset
+# Steps
+# The slice's routed netlist is proven against its RTL in one step. The routed top in one step
+# gave no answer, since its split clock gates leave registers without a partner. It is proven in
+# two: the RTL against the synthesized netlist, with registers free, and that netlist against the
+# routed one, register by register, which the synthesis allows because it keeps every register
+# under its own name and polarity. Both start from any state, so together they show that every
+# power-up of the routed top acts as one of the RTL.
+EQUIV_STEPS_mpa_slice := routed
+EQUIV_STEPS_mpa_pool := synthesis layout
+EQUIV_NETLIST_routed := 11_final.v
+EQUIV_NETLIST_synthesis := 1_synth.v
+EQUIV_NETLIST_layout := 11_final.v
+EQUIV_GOLDEN_layout := synthesis
+EQUIV_PAIRED_layout := --pair-registers
+EQUIV_STITCHED := routed layout
 
-# Run of a level: $(1) design
-# eqcheck refuses paths through a symbolic link and inputs in its own folder, so it runs in the
-# resolved folder with its inputs in in/, in a subshell, so that the pending list is read from the
-# project's root. Scan is held off (scan_en at 0) and scan_out is taken off
-# both sides.
-define equivalence
+# Reference of a level: $(1) design
+define equivalence_reference
 $(BUILD)/$(1)/equiv/in/ref.v: $$(EQUIV_RTL_$(1)) tools/equiv.mk
 	@echo "Writing the reference of $(1)"
 	@mkdir -p $$(@D)
@@ -40,26 +45,72 @@ $(BUILD)/$(1)/equiv/in/ref.v: $$(EQUIV_RTL_$(1)) tools/equiv.mk
 	  $$(addprefix --blackbox ,$$(EQUIV_BOXES_$(1))) --remove-port scan_out \
 	  --threads $$(EQUIV_THREADS) --findings $$@.findings -o $$@ $$(EQUIV_RTL_$(1)) \
 	  > $(BUILD)/$(1)/equiv/ref.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/equiv/ref.log; exit 1; }
+endef
 
-$(BUILD)/$(1)/equiv/job.yaml: $(BUILD)/$(1)/11_final.v $(BUILD)/$(1)/equiv/in/ref.v tools/equiv/prepare.py
-	@python3 tools/equiv/prepare.py --top $(1) --netlist $$< --folder $(BUILD)/$(1)/equiv \
+# Job of a step: $(1) design, $(2) step, $(3) job name, $(4) further options of prepare.py
+# The golden is the RTL's reference, or the candidate of the step named by EQUIV_GOLDEN_<step>.
+# Scan is held off (scan_en at 0) and scan_out is taken off both sides.
+define equivalence_job
+$(BUILD)/$(1)/equiv/$(3).yaml: $(BUILD)/$(1)/$$(EQUIV_NETLIST_$(2)) $(BUILD)/$(1)/equiv/in/ref.v \
+  tools/equiv/prepare.py $$(if $$(EQUIV_GOLDEN_$(2)),$(BUILD)/$(1)/equiv/$$(EQUIV_GOLDEN_$(2)).yaml) FORCE
+	@python3 tools/equiv/prepare.py --top $(1) --netlist $(BUILD)/$(1)/$$(EQUIV_NETLIST_$(2)) \
+	  --folder $(BUILD)/$(1)/equiv --job $(3).yaml --candidate in/$(3).v \
+	  --golden in/$$(or $$(EQUIV_GOLDEN_$(2)),ref).v $$(EQUIV_PAIRED_$(2)) $(4) \
 	  $$(addprefix --lib ,$$(EQUIV_LIBS)) $$(addprefix --clock ,$$(EQUIV_CLOCKS_$(1))) \
-	  --hold-low scan_en --remove-output scan_out $$(addprefix --tie ,$$(EQUIV_TIES_$(1))) \
-	  $$(addprefix --reset-low ,$$(EQUIV_RESETS_$(1))) $$(addprefix --unset-registers ,$$(EQUIV_UNSET_$(1))) \
+	  --hold-low scan_en --remove-output scan_out \
+	  $$(if $$(filter $(2),$(EQUIV_STITCHED)),$$(addprefix --tie ,$$(EQUIV_TIES_$(1)))) \
 	  --wall $$(EQUIV_WALL_S) --threads $$(EQUIV_THREADS)
+endef
 
-.PHONY: equiv-$(1)
-equiv-$(1): $(BUILD)/$(1)/equiv/job.yaml
-	@echo "Proving $(1) against its RTL"
-	@(cd $$(realpath $(BUILD)/$(1)/equiv) && $(EQUIV_RUN) job.yaml > run.log 2>&1); \
-	  status=$$$$?; grep -h "Verdict" $$(realpath $(BUILD)/$(1)/equiv)/run.log; \
-	  if [ $$$$status -ne 0 ]; then tail -n 20 $$(realpath $(BUILD)/$(1)/equiv)/run.log; \
-	  echo "eqcheck exit $$$$status on $(1)"; \
+# Run of a job: $(1) design, $(2) job name
+# eqcheck refuses paths through a symbolic link and inputs in its own folder, so it runs in the
+# resolved folder with its inputs in in/.
+define equivalence_run
+cd $$(realpath $(BUILD)/$(1)/equiv) && $(EQUIV_RUN) $(2).yaml > $(2).log 2>&1
+endef
+
+# Proof of a step: $(1) design, $(2) step
+# A step runs after the step whose candidate is its golden. The subshell keeps the pending list
+# read from the project's root.
+define equivalence_step
+$(call equivalence_job,$(1),$(2),$(2))
+
+.PHONY: equiv-$(1)-$(2)
+equiv-$(1)-$(2): $(BUILD)/$(1)/equiv/$(2).yaml $$(if $$(EQUIV_GOLDEN_$(2)),equiv-$(1)-$$(EQUIV_GOLDEN_$(2)))
+	@echo "Proving $(1), step $(2)"
+	@($(call equivalence_run,$(1),$(2))); \
+	  status=$$$$?; grep -h "Verdict" $$(realpath $(BUILD)/$(1)/equiv)/$(2).log; \
+	  if [ $$$$status -ne 0 ]; then tail -n 20 $$(realpath $(BUILD)/$(1)/equiv)/$(2).log; \
+	  echo "eqcheck exit $$$$status on $(1), step $(2)"; \
 	  if [ $$$$status -eq 2 ] && python3 scripts/pending.py --pending $(EQUIV_PENDING) --key equiv/$(1); \
 	  then exit 0; fi; exit 1; fi
 endef
 
-$(foreach level,$(EQUIV_LEVELS),$(eval $(call equivalence,$(level))))
+# Selftest of a step: $(1) design, $(2) step
+# The candidate gets one AND gate before a flip-flop changed to an OR gate, and the test passes only
+# where the step's own rule would fail. Note that the paired step may end without an answer (exit 2)
+# on such a netlist, since it then leaves the copies of clock gates without a partner. That fails
+# the step only while the pending list has no row for the level.
+define equivalence_selftest
+$(call equivalence_job,$(1),$(2),$(2).planted,--plant-difference)
 
-.PHONY: equiv
+.PHONY: equiv-selftest-$(1)-$(2)
+equiv-selftest-$(1)-$(2): $(BUILD)/$(1)/equiv/$(2).planted.yaml
+	@echo "Proving $(1), step $(2), with one planted difference"
+	@($(call equivalence_run,$(1),$(2).planted)); \
+	  status=$$$$?; grep -h "Verdict" $$(realpath $(BUILD)/$(1)/equiv)/$(2).planted.log; \
+	  if [ $$$$status -eq 1 ]; then echo "equiv selftest $(1) $(2): PASS (difference found)"; \
+	  elif [ $$$$status -eq 2 ] && ! python3 scripts/pending.py --pending $(EQUIV_PENDING) --key equiv/$(1); \
+	  then echo "equiv selftest $(1) $(2): PASS (no answer, which fails the step)"; \
+	  else echo "equiv selftest $(1) $(2): FAIL (eqcheck exit $$$$status passes the step)"; exit 1; fi
+endef
+
+$(foreach level,$(EQUIV_LEVELS),$(eval $(call equivalence_reference,$(level))))
+$(foreach level,$(EQUIV_LEVELS),$(foreach step,$(EQUIV_STEPS_$(level)),\
+  $(eval $(call equivalence_step,$(level),$(step)))\
+  $(eval $(call equivalence_selftest,$(level),$(step)))))
+
+.PHONY: $(foreach level,$(EQUIV_LEVELS),equiv-$(level)) equiv equiv-selftest
+$(foreach level,$(EQUIV_LEVELS),$(eval equiv-$(level): $(foreach step,$(EQUIV_STEPS_$(level)),equiv-$(level)-$(step))))
 equiv: $(foreach level,$(EQUIV_LEVELS),equiv-$(level))
+equiv-selftest: $(foreach level,$(EQUIV_LEVELS),$(foreach step,$(EQUIV_STEPS_$(level)),equiv-selftest-$(level)-$(step)))

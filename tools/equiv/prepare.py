@@ -57,37 +57,53 @@ def tie_box_inputs(text, box, pins, widths):
     return text
 
 
+def plant_difference(text):
+    """Change into an OR gate the first two-input AND gate that drives a flip-flop's data pin."""
+    instances = list(re.finditer(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.M | re.S))
+    data_nets = set()
+    for instance in instances:
+        if re.match(r"DFF|SDF", instance.group(1)):
+            data_nets.update(re.findall(r"\.D\(\s*([^()]*?)\s*\)", instance.group(3)))
+    for instance in instances:
+        output = re.search(r"\.Y\(\s*([^()]*?)\s*\)", instance.group(3))
+        if instance.group(1).startswith("AND2x2") and output and output.group(1) in data_nets:
+            print(f"Changed {instance.group(2)} from an AND to an OR gate")
+            start = instance.start(1)
+            return text[:start] + "OR2x2" + text[start + len("AND2x2"):]
+    raise ValueError("the netlist has no AND gate before a flip-flop to change")
+
+
 # Job
 def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
 
-def write_job(path, arguments, reference, boxes, candidate):
+def write_job(path, arguments, golden, boxes, candidate):
+    stem = os.path.splitext(os.path.basename(path))[0]
     lines = [
         "input_paths:",
-        f"  - {quoted([reference, boxes])}",
+        f"  - {quoted([golden, boxes])}",
         f"  - {quoted([candidate, boxes])}",
         f"verilog_design1_top: '{arguments.top}'",
         f"verilog_design2_top: '{arguments.top}'",
         f"liberty_files: {quoted(arguments.lib)}",
-        "mode: replace",
-        "golden_x: free",
-        "coarse_cells: true",
+    ]
+    # Against a netlist of the same synthesis every register has a partner of its own name, so the
+    # registers are compared one to one. The layout's copies of a clock gate stand for that gate.
+    if arguments.pair_registers:
+        lines += ["registers: paired", "cloned_gates: allow"]
+    else:
+        lines += ["mode: replace", "golden_x: free", "coarse_cells: true"]
+    lines += [
         f"clock: {quoted(arguments.clock)}",
         "constants: {" + ", ".join(f"{name}: 0" for name in arguments.hold_low) + "}",
     ]
-    # The reset names the state from which both sides are compared.
-    if arguments.reset_low:
-        lines.append("reset: {" + ", ".join(f"{name}: 0" for name in arguments.reset_low) + "}")
-        lines.append(f"reset_cycles: {arguments.reset_cycles}")
-    if arguments.unset_registers:
-        lines.append(f"unset_registers: {arguments.unset_registers}")
     # Several clocks leave the control rule to the crossing checks of sign-off.
     if len(arguments.clock) > 1:
         lines.append("control_rule: off")
     lines += [
-        "report_json: report.json",
-        "log_file: equiv.log",
+        f"report_json: {stem}.json",
+        f"log_file: {stem}.detail.log",
         f"budget_wall_s: {arguments.wall}",
         f"threads: {arguments.threads}",
     ]
@@ -98,8 +114,15 @@ def write_job(path, arguments, reference, boxes, candidate):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--netlist", required=True, help="the placed netlist")
+    parser.add_argument("--netlist", required=True, help="the netlist of the flow")
     parser.add_argument("--folder", required=True, help="the run's folder, with the reference in in/")
+    parser.add_argument("--golden", default="in/ref.v", help="the golden, inside the folder")
+    parser.add_argument("--candidate", default="in/net.v", help="the candidate to write, inside the folder")
+    parser.add_argument("--job", default="job.yaml", help="the job file to write, inside the folder")
+    parser.add_argument("--pair-registers", action="store_true",
+                        help="compare register by register, for a netlist as golden")
+    parser.add_argument("--plant-difference", action="store_true",
+                        help="change one gate of the candidate, for the selftest")
     parser.add_argument("--lib", action="append", default=[], help="a Liberty file")
     parser.add_argument("--clock", action="append", default=[], help="a clock port")
     parser.add_argument("--hold-low", action="append", default=[], help="an input held at 0")
@@ -107,9 +130,6 @@ def main():
                         help="an output that the reference lacks")
     parser.add_argument("--tie", action="append", default=[], metavar="BOX.PIN",
                         help="an input of a black box held at 0 in the candidate")
-    parser.add_argument("--reset-low", action="append", default=[], help="a reset input, active low")
-    parser.add_argument("--reset-cycles", type=int, default=16, help="ticks for which the reset is held")
-    parser.add_argument("--unset-registers", help="how registers that the reset leaves unset start")
     parser.add_argument("--wall", type=int, required=True, help="budget_wall_s")
     parser.add_argument("--threads", type=int, required=True)
     arguments = parser.parse_args()
@@ -119,9 +139,10 @@ def main():
         return 1
 
     try:
-        reference = os.path.join("in", "ref.v")
-        boxes = reference + ".boxes"
-        candidate = os.path.join("in", "net.v")
+        boxes = os.path.join("in", "ref.v.boxes")
+        candidate = arguments.candidate
+        if not os.path.isfile(os.path.join(arguments.folder, arguments.golden)):
+            raise ValueError(f"the golden {arguments.golden} is missing in {arguments.folder}")
         with open(arguments.netlist) as stream:
             text = stream.read()
         for port in arguments.remove_output:
@@ -136,13 +157,16 @@ def main():
                 by_box.setdefault(box, []).append(pin)
             for box, pins in by_box.items():
                 text = tie_box_inputs(text, box, pins, box_input_widths(boxes_text, box))
+        if arguments.plant_difference:
+            text = plant_difference(text)
         with open(os.path.join(arguments.folder, candidate), "w") as stream:
             stream.write(text)
-        write_job(os.path.join(arguments.folder, "job.yaml"), arguments, reference, boxes, candidate)
+        write_job(os.path.join(arguments.folder, arguments.job), arguments, arguments.golden, boxes,
+                  candidate)
     except (OSError, ValueError) as error:
         print(f"ERROR: {error}")
         return 1
-    print(f"Wrote {candidate} and job.yaml in {arguments.folder}")
+    print(f"Wrote {candidate} and {arguments.job} in {arguments.folder}")
     return 0
 
 
