@@ -148,6 +148,16 @@ did not produce the figure.
      - --
      - --
 
+   * - `pool-equivalence`_
+     - mpa_pool
+     - routed netlist proven equal to the RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+
 .. _slice-first-placement: slice-first-placement.rst
 .. _slice-trial-route: slice-trial-route.rst
 .. _slice-congestion-study: slice-congestion-study.rst
@@ -163,3 +173,4 @@ did not produce the figure.
 .. _rtl-freeze: rtl-freeze.rst
 .. _pool-first-signoff: pool-first-signoff.rst
 .. _pool-second-route: pool-second-route.rst
+.. _pool-equivalence: pool-equivalence.rst
