@@ -64,41 +64,59 @@ endef
 
 # Final views and GDS of a level: $(1) design
 # The final stage writes the netlist, the constraints and the parasitics from the routed database,
-# and the GDS merges the cells' and macros' layouts into the routed DEF.
+# and the GDS merges the cells' and macros' layouts into the routed DEF. The DEF and the GDS have
+# content stamps like the stages, and the GDS is written without dates, so a routed database that
+# is rebuilt to the same bytes leaves both files as they are. The top's levels check asks for a new
+# sign-off run of the slice whenever the slice's GDS changes.
 define final_stage
 $(eval $(call layout_stage,$(1),11_final,flow/common/11_final.tcl,$(BUILD)/$(1)/10_drt.odb))
 
 $(BUILD)/$(1)/11_final.v $(BUILD)/$(1)/11_final.spef $(BUILD)/$(1)/11_final.sdc: $(BUILD)/$(1)/11_final.odb ;
 
-$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/10_drt.odb
+$(BUILD)/$(1)/final_def.stamp: $(BUILD)/$(1)/10_drt.def FORCE
+	$$(call refresh_stamp,cp)
+
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/final_def.stamp
 	cp $(BUILD)/$(1)/10_drt.def $$@
 
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def flow/common/gds.sh $$($(1)_GDS_IN)
+$(BUILD)/$(1)/final_gds.stamp: $(BUILD)/$(1)/final.def flow/common/gds.sh scripts/gds_dates.py \
+  $$($(1)_GDS_IN) FORCE
+	$$(call refresh_stamp,bash flow/common/gds.sh)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final_gds.stamp
 	@echo "Merging the GDS of $(1)"
 	@bash flow/common/gds.sh $(1) $(BUILD)/$(1)/final.def $$@ "$$($(1)_GDS_IN)" \
 	  > $(BUILD)/$(1)/gds.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/gds.log; exit 1; }
+	@tail -n 1 $(BUILD)/$(1)/gds.log
 endef
 
-# Abstract of a hardened level: $(1) design, $(2) database
+# Abstract of a hardened level: $(1) design, $(2) database, $(3) layers of its supply pins (all
+# when empty)
 # The timing views are written one corner a session, from the functional constraints without driving
-# cells (which would count in every arc) and with scan_en free (so the shift arcs stay).
+# cells (which would count in every arc) and with scan_en free (so the shift arcs stay). A session
+# takes seconds, so the abstract runs with threads of its own and its stamp does not follow the
+# stages' count.
+ABSTRACT_THREADS := 2
+
 define abstract
 $(BUILD)/$(1)/abstract.sdc: constraints/$(1).func.sdc
 	@mkdir -p $$(@D)
 	sed -e '/set_driving_cell/d' -e '/set_case_analysis/d' $$< > $$@
 
 $(BUILD)/$(1)/abstract.stamp: $(2) $(BUILD)/$(1)/11_final.odb $(BUILD)/$(1)/abstract.sdc flow/common/abstract.tcl $(FLOW_COMMON) FORCE
-	$$(call refresh_stamp,$$(PNR_RUN) flow/common/abstract.tcl)
+	$$(call refresh_stamp,$$(PNR_RUN) flow/common/abstract.tcl $(3))
 
 $(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/abstract.stamp
 	@echo "Writing the abstract of $(1)"
 	@for corner in SS TT FF; do \
 	  LEVEL_DIR=$$($(1)_FLOW) DESIGN=$(1) SDC_FILE=$(BUILD)/$(1)/abstract.sdc CORNER=$$$$corner \
-	  CORNERS= CLOCK_TREE_BUILT=1 SPEF_FILE=$(BUILD)/$(1)/11_final.spef \
+	  CORNERS= CLOCK_TREE_BUILT=1 SPEF_FILE=$(BUILD)/$(1)/11_final.spef SUPPLY_PIN_LAYERS="$(3)" \
 	  STAGE_IN=$(2) STAGE_OUT=$(BUILD)/$(1)/$(1) REPORTS_DIR=$(BUILD)/$(1)/reports \
 	  $$(PNR_RUN) flow/common/abstract.tcl > $(BUILD)/$(1)/abstract_$$$$corner.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/$(1)/abstract_$$$$corner.log; exit 1; }; \
 	done
+
+$(BUILD)/$(1)/abstract.stamp $(BUILD)/$(1)/$(1).lef: private PNR_THREADS := $(ABSTRACT_THREADS)
 
 $(BUILD)/$(1)/$(1)_SS.lib $(BUILD)/$(1)/$(1)_TT.lib $(BUILD)/$(1)/$(1)_FF.lib: $(BUILD)/$(1)/$(1).lef ;
 endef
@@ -175,22 +193,31 @@ include flow/common/checks.mk
 include flow/common/sim.mk
 include flow/common/flat.mk
 include flow/common/power.mk
+include flow/common/handoff.mk
 
 # Hand-off views
-# Each level hands off its GDS, routed netlist, parasitics and constraints by mode; the slice also
-# its abstract, LEF and a Liberty view for each corner.
+# Each level hands off its GDS, routed netlist, parasitics and constraints by mode, and its
+# abstract: the LEF and a Liberty view for each corner. A view is copied only when its content
+# differs from the copy, so an unchanged view keeps its date.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_SLICE := $(SLICE)/final.gds $(SLICE)/11_final.v $(SLICE)/11_final.spef $(SLICE)/mpa_slice.lef \
-  $(SLICE)/mpa_slice_SS.lib $(SLICE)/mpa_slice_TT.lib $(SLICE)/mpa_slice_FF.lib \
-  constraints/mpa_slice.func.sdc constraints/mpa_slice.shift.sdc
-HANDOFF_POOL := $(POOL)/final.gds $(POOL)/11_final.v $(POOL)/11_final.spef \
-  constraints/mpa_pool.func.sdc constraints/mpa_pool.shift.sdc
+handoff_views = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/11_final.v $(BUILD)/$(1)/11_final.spef \
+  $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_SS.lib $(BUILD)/$(1)/$(1)_TT.lib $(BUILD)/$(1)/$(1)_FF.lib \
+  constraints/$(1).func.sdc constraints/$(1).shift.sdc
+HANDOFF_SLICE := $(call handoff_views,mpa_slice)
+HANDOFF_POOL := $(call handoff_views,mpa_pool)
+
+# Copy views into a hand-off folder: $(1) folder, $(2) views
+define copy_views
+	@mkdir -p $(1)
+	@for view in $(2); do \
+	  cmp -s $$view $(1)/$$(basename $$view) || { cp $$view $(1)/ && echo "Copied $$view"; }; \
+	done
+endef
 
 .PHONY: handoff
 handoff: $(HANDOFF_SLICE) $(HANDOFF_POOL)
-	@mkdir -p $(HANDOFF)/mpa_slice $(HANDOFF)/mpa_pool
-	cp $(HANDOFF_SLICE) $(HANDOFF)/mpa_slice/
-	cp $(HANDOFF_POOL) $(HANDOFF)/mpa_pool/
+	$(call copy_views,$(HANDOFF)/mpa_slice,$(HANDOFF_SLICE))
+	$(call copy_views,$(HANDOFF)/mpa_pool,$(HANDOFF_POOL))
 	@echo "Hand-off views in $(HANDOFF)"
 
 # Sign-off of both levels from their sources

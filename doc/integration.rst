@@ -2,25 +2,34 @@
 Adularia-MPA integration notes
 ================================
 
-The pool is integrated as one hard macro, ``mpa_pool``, built from its own netlist and eight
-placements of the hardened slice ``mpa_slice``. This note gives what the top needs from the slice
-and what the chip needs from the pool: the views, the slice's pin order, the budgets at the slice
-boundary, the clock and the supply. The ports themselves are described in the Interface.
+The chip places the pool as a hard macro, ``mpa_pool``, 64 times. Each pool is built from its own
+netlist and eight placements of the hardened slice ``mpa_slice``. These notes give what you need to
+place, time, supply and test the pool in the chip, and what the pool's own layout assumes of the
+slice. The ports themselves are described in the Interface, and the rules behind them in the
+Specification.
+
+Figures in these notes come from the layouts of Pool second route (``runs/``). A figure that must
+be refreshed from the final layout names the target or run that gives it. A figure marked
+*estimate* rests on the slice's abstract or on the block macros' typical-only timing view, and is
+not a flat or sign-off figure.
 
 Views
 =====
 
-``make`` writes the hand-off views of both levels under ``build/handoff``.
+``make`` (or ``make handoff``) writes the hand-off views of both levels under
+``build/handoff/mpa_pool`` and ``build/handoff/mpa_slice``. A view is copied only when its content
+has changed, so an unchanged view keeps its date.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 26 74
 
    * - View
      - Contents
    * - ``final.gds``
      - The routed layout, merged with the cells' layouts. The block macros are abstracts only, so
-       their cells are empty. The top's GDS holds the slice's.
+       their cells are empty. The pool's GDS holds the slice's. Every date in the file is zero, so
+       the same routed layout always gives the same bytes.
    * - ``11_final.v``
      - The routed netlist without taps and fill.
    * - ``11_final.spef``
@@ -28,50 +37,131 @@ Views
        corner.
    * - ``*.func.sdc``, ``*.shift.sdc``
      - The constraints of the two modes.
-   * - ``mpa_slice.lef``
-     - The slice's abstract, with its pins on the spine-facing edge and its M5 supply straps.
-   * - ``mpa_slice_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - The slice's timing views. Each is written from the routed slice and its parasitics in a
-       session with that corner alone, from the functional constraints without driving cells, so
-       that no arc counts an input driver and the fast view keeps the fast clock-to-output.
+   * - ``mpa_pool.lef``, ``mpa_slice.lef``
+     - The abstract: outline, signal pins with their layers and shapes, supply pins and
+       obstructions.
+   * - ``*_SS.lib``, ``*_TT.lib``, ``*_FF.lib``
+     - The timing views. Each is written from the routed block and its parasitics in a session with
+       that corner alone, from the functional constraints without driving cells, so that no arc
+       counts an input driver and the fast view keeps the fast clock-to-output. The pool's views
+       time the slices by the slice's own view at the same corner.
 
-Slice pins
+.. list-table:: The two abstracts
+   :header-rows: 1
+   :widths: 16 22 30 32
+
+   * - Block
+     - Outline (um)
+     - Signal pins
+     - Supply pins and obstructions
+   * - ``mpa_pool``
+     - 504.576 by 548.64
+     - 856, on M5, on the south and north edges
+     - ``VDD`` and ``VSS`` on the M9 straps (46 and 47 straps, 1.6 um wide, 10.8 um apart for
+       each rail). M1 to M9 are obstructed over the whole die.
+   * - ``mpa_slice``
+     - 230.256 by 120.96
+     - 692, on M4, on the spine-facing west edge
+     - ``VDD`` and ``VSS`` on the M5 straps (0.12 um wide, in pairs every 5.4 um). M1 to M5 are
+       obstructed over the whole die.
+
+``make check-abstract`` compares each LEF with its routed DEF: the size with the die, every signal
+pin with the DEF's pin on the same layer and with the same shapes, the supply pins with the DEF's
+shapes on the layers that the chip joins, and an obstruction on every metal below the highest
+one. ``make check-abstract-selftest`` damages copies of both LEFs seven ways (size, a moved pin, a
+pin on another layer, a missing pin, supply shapes on another layer, no obstructions, a cut-off
+file) and expects each to fail.
+
+Note that no check of the sign-off command judges a block's abstract. Its ``lef`` check serves only
+cell libraries and analog blocks. At the pool's own sign-off the ``macros`` check compares the
+slice's LEF, Liberty and model on their pins, but nothing there reads the pool's LEF or Liberty.
+The chip's own run is the first to use them.
+
+The pool's timing views leave out the path exceptions that name an end (the one-period bounds
+between ``clk`` and ``cfg_clk`` and their dropped hold checks), so on paths between the two clocks
+a view can be tighter than the pool. The slow view also carries the pool's open setup miss, and
+gives ``clk`` a minimum period of 853 ps against the 740 ps of the constraints (*estimate*,
+refresh with ``make pool-abstract``).
+
+Pin orders
 ==========
 
-Every pin of the slice stands on its west edge (the spine-facing edge, since the west slices of
-each pair are mirrored) on M4, two tracks (0.096 um) apart, in the order of the data flow from
-south to north. ``clk`` stands on the M4 track nearest the edge's mid-height, so the order is the
-same in both orientations, read from the south.
+Every signal pin of the pool stands on M5, two tracks (0.096 um) apart or more, clear of the supply
+straps. Requests, writes, the register port, clocks, resets and scan enter on the south edge within
+about 40 um of its centre, and results leave from the centre of the north edge. Every pin of the
+slice stands on its west edge on M4, in data-flow order from south to north. The west slice of each
+pair is mirrored, so all eight face the spine. ``clk`` stands on the track nearest the slice's
+mid-height, so the order reads the same from the south in both orientations.
+
+The tables below are generated from the routed DEFs by ``make pin-order`` (``scripts/pin_order.py``)
+and must be generated again after a floorplan change. ``make check-pin-order`` fails while they
+differ from the DEFs. A group that another group splits along an edge has a row for each part.
+Ranges give the pins' centres along the edge, in the block's own coordinates.
+
+.. include:: pin_order.rst
+
+Neighbours' assumptions
+=======================
+
+The pool's port budgets, drivers and loads are the specification's. A budget is the delay outside
+the pool, counted from the mean clock arrival at the pool's port registers. Each input is driven by
+a ``BUFx4_ASAP7_75t_R`` and each output carries 10 fF.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 40 50
+   :widths: 30 14 16 16 24
 
-   * - Order
-     - Pins
-     - Neighbour in the top
-   * - 1
-     - ``lookup0_*`` to ``lookup3_*``
-     - The pair's station (its SP registers)
-   * - 2
-     - ``write_*``
-     - The pair's station (its write registers)
-   * - 3
-     - ``clock_enable``, ``clk``
-     - The station's enable flop, and the top's clock tree
-   * - 4
-     - ``result0_*`` to ``result3_*``
-     - The pair's station (its RM registers)
-   * - 5
-     - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``, ``reset``
-     - The top's scan chains and the station's reset flop
+   * - Ports
+     - Clock
+     - Input budget
+     - Output budget
+     - Neighbour
+   * - ``lookup*``
+     - ``clk``
+     - 330 ps
+     - --
+     - Hash unit
+   * - ``write_*`` (``write_ready`` out)
+     - ``clk``
+     - 370 ps
+     - 370 ps
+     - Update engine
+   * - ``result*``
+     - ``clk``
+     - --
+     - 300 ps
+     - Action unit
+   * - ``reg_*``
+     - ``cfg_clk``
+     - 2.5 ns
+     - 2.5 ns
+     - Register host
+   * - ``scan_*``, functional mode
+     - ``clk``, chain 23 ``cfg_clk``
+     - 100 ps
+     - 100 ps
+     - Test controller
+   * - Every port, shift mode
+     - both at 10 ns
+     - 3 ns
+     - 3 ns
+     - Test controller
+   * - ``rst_n``, ``cfg_rst_n``
+     - none
+     - one ``clk`` period to the first synchroniser stage
+     - --
+     - Reset controller
 
-Budgets
-=======
+The neighbours must also keep the obligations of the Interface, section Obligations of the
+neighbouring units: one table to one port in a cycle, a free cycle for writes, and the reset
+lengths below.
 
-The budgets count from the mean clock arrival at the slice's registers, as the sign-off command
-times port paths. They follow from the top's floorplan: each slice's neighbours are its pair's
-station in the spine, within about 60 um of its pins.
+Budgets at the slice boundary
+=============================
+
+The slice was signed off with these budgets outside it, counted from the mean clock arrival at the
+slice's registers. They follow from the top's floorplan, where each slice's neighbours are its
+pair's station in the spine.
 
 .. list-table::
    :header-rows: 1
@@ -97,20 +187,236 @@ station in the spine, within about 60 um of its pins.
      - 100 ps in func, 3 ns in shift
      - The chains carry no data outside shift. In shift the clock is 10 ns.
 
+``make budget-figures`` measures what the routed top takes outside each slice pin, in a session for
+each corner that times the top with its parasitics and the slices by their own view at that corner.
+For an input, the time outside runs from the slice registers' clock to the pin's late arrival. For
+an output it runs from the pin to the station register, with that register's setup and clock. The
+slice's registers are taken as clocked at its clock pin's arrival plus its view's insertion delay,
+midway between early and late. Every figure of this table is an *estimate* and must be refreshed
+from the final layout with ``make budget-figures`` (``build/mpa_pool/budgets/summary.txt``).
+
+.. list-table:: Time outside the slices at SS (ps, um)
+   :header-rows: 1
+   :widths: 14 9 9 10 11 11 12 12 12
+
+   * - Pins
+     - Pins timed
+     - Budget
+     - Worst outside
+     - Pins over budget
+     - Longest distance
+     - Longest clock to output
+     - Longest path outside
+     - Most repeaters
+   * - ``lookup*``
+     - 3,200
+     - 200
+     - 397
+     - 1,564
+     - 43.9
+     - 177
+     - 181
+     - 2
+   * - ``write_*``
+     - 1,120
+     - 200
+     - 347
+     - 643
+     - 47.5
+     - 153
+     - 172
+     - 3
+   * - ``clock_enable``
+     - 8
+     - 150
+     - 267
+     - 8
+     - 10.7
+     - 129
+     - 50
+     - 1
+   * - ``reset``
+     - 8
+     - 200
+     - 274
+     - 7
+     - 49.8
+     - 126
+     - 95
+     - 2
+   * - ``result*``
+     - 1,120
+     - 300
+     - 435
+     - 147
+     - 175.3
+     - --
+     - 336
+     - 4, and 2 merge gates
+   * - ``scan_in*``
+     - 64
+     - 100
+     - 237
+     - 57
+     - 26.6
+     - 147
+     - 209
+     - 6
+
+At FF every pin but eight scan inputs lies within its budget, with at most 176 ps outside a
+lookup pin, 156 ps outside a write pin and 221 ps outside a result pin. ``scan_en`` is held by case analysis in the functional mode and is
+not timed.
+
+At SS the layout does not keep the slice's budgets on about half of its request pins. The station
+flops take up to 177 ps from clock to output where the derivation assumed 60, and a result crosses
+up to 175 um from a slice of pair 0 to its station's RM registers. The top still meets these paths,
+because it times them against the slice's view, which holds the slack that the slice has behind
+its pins, and flat timing across the slice boundary is met by 6.4 ps at SS (Pool second route).
+The slice's budgets are therefore the terms of its own sign-off, not a margin that the top keeps.
+Note that the sign-off command does not compare the budgets of the two levels. A change inside the
+slice that spends its input or output slack must be judged by flat timing (``make flat-timing``).
+
 Clock
 =====
 
-The slice's timing view gives the insertion delay from its ``clk`` pin to its registers (about
-375 ps at SS). The top's tree clocks each slice's pin that much ahead of the station registers of
-its pair, and delay cells on the pin bring the slice's registers within about 20 ps of them. The
-skew across both levels is held to 120 ps (make clock-skew).
+``clk`` enters on the south edge at x = 252.3 um on M5, and ``cfg_clk`` at x = 215.6 um (section
+Pin orders). The pool's insertion delay is the delay from its clock pin to its registers, which the
+timing views give as an early and a late table by the pin's slew. The chip must clock each pool's
+``clk`` pin that much ahead of the registers that exchange data with it.
+
+.. list-table:: Insertion delay at the sharpest slew, early to late (ps, *estimate*)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock pin
+     - SS
+     - TT
+     - FF
+   * - ``mpa_pool`` ``clk``
+     - 721 to 826
+     - 515 to 597
+     - 393 to 467
+   * - ``mpa_pool`` ``cfg_clk``
+     - 68 to 72
+     - 48 to 51
+     - 37 to 39
+   * - ``mpa_slice`` ``clk``
+     - 334 to 392
+     - 234 to 277
+     - 176 to 214
+
+Refresh these with ``make budget-figures``, which reads them from the views. Inside the pool, the
+top's tree balances each slice's clock pin by the slice's insertion delay against its pair's station
+registers. The skew across both levels is held to 120 ps, and the flat clock spread over the
+40,417 registers of both levels is 83.1 ps at SS and 51.7 ps at FF (``make clock-skew``). Against the mean
+clock of its station's 746 registers, each slice's registers are clocked -5 to +42 ps apart at SS and
+-3 to +26 ps at FF (*estimate*, ``make budget-figures``).
+
+Resets
+======
+
+``rst_n`` resets the core and ``cfg_rst_n`` the register port's ``cfg_clk`` side. Each is sampled
+like data by a two-flop synchroniser in its own clock, so either may be driven without relation to
+the clocks, and their order is free. The minimum lengths are derived in the Specification, section
+Resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Pin
+     - Minimum low time
+     - After the release (edge R is the first sampled high)
+   * - ``rst_n``
+     - 4 ``clk`` cycles (2.96 ns)
+     - The first lookup and write are taken at edge R+2, and the first register transfer is
+       performed at edge R+37 at the earliest.
+   * - ``cfg_rst_n``
+     - 3 ``cfg_clk`` cycles (15 ns)
+     - A transfer cut by the reset has taken effect once or not at all. Read ``COMMAND_STATUS``
+       and ``FREE_COUNT`` to learn which.
+
+Inside the pool, each slice's ``reset`` comes from a flop in its station, and the station holds the
+slice's ``clock_enable`` high during the reset and for 3 cycles after, so that the slice's own
+reset flop both rises and falls.
+
+Scan chains
+===========
+
+Every register except the reset and crossing synchronisers is a mux-D scan flop. The pool has 24
+chains on ``scan_in[23:0]`` and ``scan_out[23:0]``, shifted with ``scan_en`` high and both clocks
+at 10 ns. The ``clk`` chains pass through the slices' 32 chains (4 a slice, of 970, 970, 970 and 971
+flops). No chain ends on a synchroniser's first stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Chains
+     - Clock
+     - Flops a chain
+     - Chains
+   * - 0, 1, 6, 7, 12, 13, 18, 19, 20
+     - ``clk``
+     - 1,946
+     - 9
+   * - 2, 4, 5, 9, 11, 14, 16, 17, 22
+     - ``clk``
+     - 1,636
+     - 9
+   * - 3, 8, 10, 15, 21
+     - ``clk``
+     - 1,635
+     - 5
+   * - 23
+     - ``cfg_clk``
+     - 67
+     - 1
+
+The lengths come from the stitch stage (``make pool-stitch``, ``build/mpa_pool/6_stitch.chains.txt``
+and the slice's file beside its own stage) and must be refreshed from the final layout. Every chain
+of both routed netlists is flushed in simulation by ``make scan-shift``.
 
 Supply
 ======
 
-The slice's supply pins are its M5 straps, 0.12 um wide, in pairs every 5.4 um. The top lands on
-them through M6 straps every 10.8 um, and the slice's own drop analysis is fed at exactly those
-landing points (``signoff/mpa_slice.landing.toml``, written by ``make feed-points`` from the top's
-grid stage). ``make check-feed`` fails when the top's grid has moved away from them. The top is
-fed at its bump sites on M9 (``signoff/mpa_pool.bumps.toml``), 50 um apart for each rail under
-16 um pads.
+The static drop limit of 2.5% of the typical 0.7 V is shared between the levels, because their
+drops add: 2.0% (14 mV) for the top and 0.5% (3.5 mV) for a slice. The chip's own grid and bumps
+come on top of these.
+
+The pool is fed from its M9 straps. Its drop analysis takes the chip's bump sites at a 50 um pitch
+for each rail under 16 um pads, and places each rail's M9 straps so that one runs under every pad
+of that rail. This gives 176 ``VDD`` and 165 ``VSS`` feed points on the 504.6 by 548.6 um outline
+(``signoff/mpa_pool.bumps.toml``, written by ``make feed-points``). A chip that puts its bumps
+elsewhere must run the pool's drop again at its own sites.
+
+The top lands on each slice's M5 straps through M6 straps every 10.8 um, and the slice's own drop
+run is fed at exactly those landing points (``signoff/mpa_slice.landing.toml``). ``make check-feed``
+fails when the top's grid has moved away from either file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 24 30
+
+   * - Drop run
+     - Limit
+     - Figure
+     - Refresh with
+   * - Top at the workload, fed at the bumps
+     - 2.0%
+     - 1.25%
+     - the sign-off run of ``mpa_pool`` (``ir``)
+   * - Slice, fed at the landing points
+     - 0.5%
+     - 0.18%
+     - the sign-off run of ``mpa_slice`` (``ir``)
+   * - Slice with its busiest macros clustered
+     - 0.5%
+     - 0.583% on ``VSS`` (open)
+     - ``make macro-drop``
+   * - Top with one slice at its worst state
+     - 2.0%
+     - 2.9 to 4.2% at the top's own cells (open)
+     - ``make slice-hot-drop``
+
+The last two rows stand in the pending list with their causes (Power checks in ``runs/``).

@@ -147,6 +147,15 @@ did not produce the figure.
      - --
      - --
      - --
+   * - `handoff-views`_
+     - both
+     - hand-off views of the routed layouts
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 .. _slice-first-placement: slice-first-placement.rst
 .. _slice-trial-route: slice-trial-route.rst
@@ -163,3 +172,4 @@ did not produce the figure.
 .. _rtl-freeze: rtl-freeze.rst
 .. _pool-first-signoff: pool-first-signoff.rst
 .. _pool-second-route: pool-second-route.rst
+.. _handoff-views: handoff-views.rst

@@ -38,4 +38,9 @@ GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name="$design" -rd in_def="$(
   -rd in_files="$cells" -rd seal_file="" -rd out_file="$(realpath -m "$out")" \
   -rd tech_file="$work/asap7.lyt" -rd layer_map="" -r "$FLOW_HOME/util/def2stream.py"
 test -s "$out"
+
+# Clear the dates
+# The stream writes the time of the run into the library and each structure, so the same routed
+# layout would give a new file on every run.
+python3 scripts/gds_dates.py "$out"
 echo "Wrote $out"

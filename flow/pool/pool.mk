@@ -43,13 +43,21 @@ $(eval $(call layout_stage,mpa_pool,8_cts,flow/common/8_cts.tcl,$(POOL)/7_dpl.od
 $(eval $(call layout_stage,mpa_pool,9_grt,flow/common/9_grt.tcl,$(POOL)/8_cts.odb))
 $(eval $(call layout_stage,mpa_pool,10_drt,flow/common/10_drt.tcl,$(POOL)/9_grt.odb))
 mpa_pool_GDS_IN := $(SLICE)/final.gds
-$(POOL)/final.gds: $(SLICE)/final.gds $(SLICE_VIEWS).lef
+$(POOL)/final_gds.stamp: $(SLICE_VIEWS).lef
 $(POOL)/final.gds: export EXTRA_LEFS := $(SLICE_VIEWS).lef
 $(eval $(call final_stage,mpa_pool))
 
+# Abstract
+# The chip places the pool as a hard macro, so it gets the slice's kind of abstract. Each corner's
+# timing view times the slices by their own view at that corner. The chip joins the pool's grid
+# from above, so its supply pins are the M9 straps, and the lower layers are obstructions.
+$(eval $(call abstract,mpa_pool,$(POOL)/10_drt.odb,M9))
+$(POOL)/abstract.stamp: $(SLICE_ABSTRACT) $(SLICE_VIEWS)_TT.lib $(SLICE_VIEWS)_FF.lib
+$(POOL)/mpa_pool.lef: export SLICE_VIEWS := $(SLICE_VIEWS)
+
 .PHONY: pool pool-synth pool-floorplan pool-pdn pool-scan pool-gpl pool-stitch pool-dpl
-.PHONY: pool-cts pool-grt pool-drt pool-final pool-early pool-picture
-pool: pool-final
+.PHONY: pool-cts pool-grt pool-drt pool-final pool-abstract pool-early pool-picture
+pool: pool-final pool-abstract
 pool-synth: $(POOL)/1_synth.v
 pool-floorplan: $(POOL)/2_floorplan.odb
 pool-pdn: $(POOL)/3_pdn.odb
@@ -61,6 +69,7 @@ pool-cts: $(POOL)/8_cts.odb
 pool-grt: $(POOL)/9_grt.odb
 pool-drt: $(POOL)/10_drt.odb
 pool-final: $(POOL)/11_final.odb $(POOL)/final.def $(POOL)/final.gds
+pool-abstract: $(POOL)/mpa_pool.lef
 
 # Constraints and taps of the placed top
 pool-early: $(POOL)/7_dpl.def
