@@ -147,7 +147,15 @@ did not produce the figure.
      - --
      - --
      - --
-
+   * - `handoff-views`_
+     - both
+     - hand-off views of the routed layouts
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
    * - `pool-equivalence`_
      - mpa_pool
      - routed netlist proven equal to the RTL
@@ -174,3 +182,4 @@ did not produce the figure.
 .. _pool-first-signoff: pool-first-signoff.rst
 .. _pool-second-route: pool-second-route.rst
 .. _pool-equivalence: pool-equivalence.rst
+.. _handoff-views: handoff-views.rst
