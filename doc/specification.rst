@@ -709,13 +709,23 @@ standard-cell power must stay within 15% of its full-load figure.
 Clock trees
 ===========
 
-``clk`` enters at mid-south. The top's tree carries it to the stations, the top's registers and the
-eight slice clock pins. Each slice's timing view gives the insertion delay from its clock pin to its
-registers (about 415 ps at SS), so a slice's pin must be clocked that much ahead of the top's
-registers for the registers of both levels to be clocked together. The tree builder balances the
-slice pins by that delay. Delay cells on a slice's clock pin then bring the slice's registers within
-10 ps of the mean arrival of its pair's station registers, which launch its requests and take its
-results. The skew across both levels is held to 120 ps.
+``clk`` enters at mid-south and runs up the spine on a trunk of six buffers, 90 um apart. Nine taps
+hang on the trunk, each fed from the trunk buffer nearest below it: one for each pair's station,
+one for each pair's two slices and one for the rest of the top's logic (input registers,
+translation, descriptors, allocation, write path and register port). The result chain's registers
+join the station beside them. The tree builder builds a tree below each tap on its own, and delay
+cells on the taps' inputs then bring every tap's registers to within half a delay cell (17 ps) of
+the latest tap. Registers that talk to each other thus share their clock path down to their tap,
+and only the tree below it is counted twice by the derates. With the tree builder's own tree over
+the whole top, registers 43 um apart parted 620 ps before their pins, and such paths lost up to 123 ps
+to skew and derates.
+
+Each slice's timing view gives the insertion delay from its clock pin to its registers (392 ps at
+SS), so a slice's pin must be clocked that much ahead of the top's registers for the registers of
+both levels to be clocked together. The tap balancing counts a slice's registers at its pin plus
+that delay. Delay cells on a slice's clock pin then bring the slice's registers within 10 ps of the
+mean arrival of its pair's station registers, which launch its requests and take its results. The
+skew across both levels is held to 120 ps.
 
 A gate of the top's RTL may clock registers that the placer spreads over 200 um of the spine. Before
 the tree is built, each such gate is copied, with the same clock, enable and test enable, so that
@@ -737,7 +747,8 @@ registers, and the gate wants the enable about 120 ps before the edge at SS. The
 150 ps outside the slice, against 200 ps for the requests. The station flop that drives it stands
 beside the slice and needs about 130 ps to reach the pin.
 
-``cfg_clk`` has its own small tree over the register port's ``cfg_clk`` side in the southern band.
+``cfg_clk`` has its own small tree over the register port's ``cfg_clk`` side at the south end of the
+spine.
 
 Size
 ====

@@ -165,6 +165,15 @@ did not produce the figure.
      - --
      - --
      - --
+   * - `pool-spine-floorplan`_
+     - mpa_pool
+     - global route (trial, new outline)
+     - -41.4
+     - -1,315
+     - +2.2 (flow)
+     - 0
+     - --
+     - --
 
 .. _slice-first-placement: slice-first-placement.rst
 .. _slice-trial-route: slice-trial-route.rst
@@ -183,3 +192,4 @@ did not produce the figure.
 .. _pool-second-route: pool-second-route.rst
 .. _pool-equivalence: pool-equivalence.rst
 .. _handoff-views: handoff-views.rst
+.. _pool-spine-floorplan: pool-spine-floorplan.rst

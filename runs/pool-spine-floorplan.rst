@@ -1,0 +1,106 @@
+=====================
+Pool spine floorplan
+=====================
+
+The locked outline goals ask for a slice of at most 23,610 um\ :sup:`2` and a top of at most
+253,000 um\ :sup:`2`. With the slice at 194.832 by 120.96 um (section Floorplan of the
+specification), the top's height stays 527.04 um and the aspect limit of 1.1 sets its width: the
+spine widens from 44.064 to 89.856 um, the southern band of 32.4 um shrinks to a strip of 10.8 um,
+and the die is 479.52 by 527.04 um (252,726 um\ :sup:`2`). All of the top's logic now stands in the
+spine. These trials were run on the new floorplan before the slice was rebuilt, with the routed
+slice's abstract cut to the new width (its pins, on the west edge, do not move) and its timing
+views unchanged. Each was judged at global route with the flow's timer at SS, eight threads.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Trial
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold (ps)
+   * - Density 0.55, stock clock tree
+     - not finished
+     - --
+     - --
+   * - Density 0.35, placer's routability mode, stock clock tree
+     - -96.8
+     - -14.2
+     - +5.2
+   * - Taps, trunk built by the tree builder
+     - -85.4
+     - -6.3
+     - +0.5
+   * - Taps, port registers at their pins
+     - -84.1
+     - -7.3
+     - +0.9
+   * - Taps balanced against a moving target (dropped)
+     - -124.5
+     - -46.6
+     - +0.8
+   * - Taps balanced against a fixed target
+     - -102.8
+     - -7.4
+     - +0.8
+   * - Trunk of buffers up the spine, separate taps for the slices (kept)
+     - -41.4
+     - -1.3
+     - +2.2
+
+Spreading the logic
+-------------------
+
+At the old density of 0.55 the placer packed translation, the descriptors and the write path into
+about 140 um of the spine beside pairs 0 and 1 (some 700 to 900 cells in each 10 by 20 um bin).
+Global routing overfilled 1,043 horizontal gcell edges at x 200 to 280 um, y 120 to 200 um, and the
+repair's incremental route grew the overflow to 7,119 tracks, so the run was stopped. At 0.35 with
+the placer's routability mode the logic spreads along the spine and every overfilled edge keeps
+free tracks (1,017 edges over the adjusted capacity, by 1,041 tracks).
+
+Clock tree
+----------
+
+With the tree builder's own tree the worst paths ran between registers a few tens of um apart in
+translation and the write path (``u_translate.lookup_valid`` to ``u_write_path.lane_data``, -81 ps,
+43 um). Their clock paths parted at the tree's second level, 226 ps from the pin, and ran another
+620 ps apart, up and down the spine, before their registers. The report put the clock skew with
+derates of such paths at -99 to -123 ps. The tree's upper levels climb the spine and come back,
+because they balance every sink of the die together, so even a slice's clock pin 70 um from the
+clock pin was reached after 435 ps.
+
+The taps gather the sinks by the data flow. Their first form left the trunk to the tree builder,
+which again climbed the spine and took 360 ps to reach the taps, and the slices' pins hung from
+their pair's tap through three levels. The kept form runs a trunk of six buffers straight up the
+spine, feeds each tap from the trunk buffer below it, and gives each pair's slices a tap of their
+own. The skew with derates of the translation to write path paths fell to -39 to -46 ps.
+
+Port registers
+--------------
+
+The placer put the request and write registers up to 290 um from their south pins, next to the
+logic that they feed, and their inputs missed by up to 61 ps. Each flip-flop that a port drives or
+that drives a port is now placed level with its pin, 4 um inside the edge. The input paths then
+became short, but hold repair gives each of them about 220 ps of buffers, since the capture clock
+runs some 860 ps from the pin and the derates open a window of about 90 ps between the mean arrival
+that the port budgets count from and the register's early and late clock. The input paths still
+miss by up to 32 ps (``write_valid`` to its gate copies).
+
+Balancing the taps
+------------------
+
+A delay cell adds about 34 ps. Balancing each round against the latest tap of that round let the
+taps overtake each other, and the tree grew to 1,218 ps. The kept balancing fixes the target before
+any cell is added and stops within half a cell of it.
+
+Open
+----
+
+On the kept trial, 145 endpoints miss at global route: ``u_translate.tx_key`` to the farthest
+station (-36 ps, 403 um), the port inputs to the lookup and write gates and registers (-32 to
+-3 ps), the write path's key compare (-30 ps) and the register bank's read (-26 ps). These are the
+classes that the RTL changes after freeze address. The trials ran on the old slice's timing views;
+the slice built at its new outline replaces them.
