@@ -800,8 +800,8 @@ The counts differ from the estimates for three reasons.
   lookups, 4 buffered writes and the incoming write with each of the 64 descriptors, which takes
   576 comparators.
 
-The top's own logic takes 6,090 um\ :sup:`2` of standard cells, more than the spine holds, so the
-floorplan adds a southern band (section Floorplan).
+The top's own logic takes 6,090 um\ :sup:`2` of standard cells, and the spine that the outline
+leaves beside the slices holds it at 15% of its rows (section Floorplan).
 
 Floorplan
 =========
@@ -835,22 +835,23 @@ The macro ``fakeram_256x64`` is 16.72 by 42 um with all its pins on one 42 um ed
      - 120.96 um
      - Two macro rows and the band (2 x 42 + 36.96), 448 rows.
    * - Spine
-     - 44.064 um
-     - The least width on the 0.432 um step that carries the 560-bit request bundle (918 M5 and 688
-       M7 tracks, under half used after the supply straps) and the stations beside the pairs.
-   * - Southern band
-     - 32.4 um
-     - The top's own logic places at about 7,900 um\ :sup:`2` with scan, taps and repair, and some
-       6,600 um\ :sup:`2` of it stands south of the third pair, where the spine has 9,400 um\
-       :sup:`2` of rows, too few to route at 70%. A band across the die below the slices adds
-       16,300 um\ :sup:`2` and lets the 716 south pins fan in.
+     - 89.856 um
+     - The aspect limit of 1.1 asks for a width of at least 479.13 um beside the height of 527.04
+       um, and the east column starts on the 0.432 um step. The spine carries the 560-bit request
+       bundle north on M5 and M7 and holds all of the top's own logic, which places at about
+       7,800 um\ :sup:`2` with scan, taps and repair in some 52,000 um\ :sup:`2` of rows (15%).
+   * - Southern strip
+     - 10.8 um
+     - Five steps of 2.16 um below the southern pair, for the 716 south pins to fan in to the
+       spine and for the port registers, which stand 4 um inside the edge.
    * - Channels between pairs
      - 10.8 um
      - The least height on the 2.16 um step above 9.72 um, within the 12 um limit for plain channels.
    * - Outline
-     - 504.576 by 548.64 um
-     - Two slices and the spine (2 x 230.256 + 44.064) by the band, four slices and three channels
-       (32.4 + 4 x 120.96 + 3 x 10.8). The aspect is 1.087, within 0.9 to 1.1.
+     - 479.52 by 527.04 um
+     - Two slices and the spine (2 x 194.832 + 89.856) by the strip, four slices and three
+       channels (10.8 + 4 x 120.96 + 3 x 10.8). The aspect is 1.099, within 0.9 to 1.1, and the
+       area 252,726 um\ :sup:`2`, within the outline goal of 253,000 um\ :sup:`2`.
 
 The slice's size is set by its 16 macros, and its logic is smaller than planned (section Size), so
 it starts at 52% utilization (cells, taps and macros over the die) rather than the planned 62%.
@@ -862,13 +863,16 @@ within the 12 um limit for plain channels. Requests, writes, the register port, 
 scan pins enter on the south edge within about 60 um of its centre, and results leave from the
 centre of the north edge.
 
-In the spine, the input registers, translation, descriptors, allocation engine, write path and
-register port fill the southern part, a station with its pair's SP and RM registers stands beside
-each pair at its mid-height, and the result registers (OUT) stand at the north end. The request
-bundle runs north in the spine on M5 and M7. The result chain starts at the RM registers of pair 0
-and runs north on M6 and M7 over the slices beside the spine, 140 wires between stations, and is
-re-driven in each station. Its path from pair 0 to OUT is about 480 um long and has the whole cycle
-from RM to OUT. The top routes signals up to M7, and its grid runs on M8 and M9.
+In the spine, the port registers stand at their pins, translation, descriptors, allocation engine,
+write path and register port fill the southern half, a station with its pair's SP and RM registers
+stands beside each pair at the height of the slices' pins, and the result registers (OUT) stand at
+the north end. The placer spreads the logic at a density of 0.35, since at 0.55 it packed
+translation into 140 um of the spine, where global routing overfilled the horizontal layers (Pool
+spine floorplan in runs/). The request bundle runs north in the spine on M5 and M7. The result
+chain starts at the RM registers of pair 0 and runs north on M6 and M7 over the slices beside the
+spine, 140 wires between stations, and is re-driven in each station. Its path from pair 0 to OUT is
+about 470 um long and has the whole cycle from RM to OUT. The top routes signals up to M7, and its
+grid runs on M8 and M9.
 
 A slice holds two rows of four blocks, with the band between them and the port region (port
 registers, key delay, result select and entry gate) at the spine edge. The slice starts at 62%
@@ -883,8 +887,8 @@ of the two levels add. At the typical 0.7 V these are 14 mV and 3.5 mV.
 
 The top's grid is fed from M9. For the drop analysis, the feed points stand on the M9 straps at the
 chip's bump sites, taken as a 50 um pitch for each rail under 16 um pads, and each rail's M9 straps
-are placed so that one runs under every pad of that rail. The 504.6 by 548.6 um outline then has about
-110 feed points per rail, and no point of the die is more than 35 um (half the diagonal of a 50 um
+are placed so that one runs under every pad of that rail. The 479.52 by 527.04 um outline then has
+about 100 bump sites per rail, and no point of the die is more than 35 um (half the diagonal of a 50 um
 cell) from one. The top's grid lands on the slice's M5 straps through M6 straps at a fixed pitch
 over the slices, and the slice's own run is fed at exactly those landing points. The drop along the
 M5 straps between landing points therefore counts in the slice's share.
