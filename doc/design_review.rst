@@ -202,9 +202,11 @@ Review of the changed rules
      - Serious
      - The top's drop is run with one slice at its worst-state power and the others idle, once for
        each slice position, and each run is held to the top's 2.0% (Specification, section Power).
-     - ``make slice-hot-drop`` (Power checks)
-     - Runs built. The top's own cells drop 2.9 to 4.2% in every position (Pool second route),
-       over 2.0%, and the runs stand in the pending list
+     - ``make slice-hot-drop`` (Top drop with a hot slice)
+     - Met on the routed top of Pool second route: 1.59% (VDD) and 1.77% (VSS) at worst, with each
+       slice fed at its landing points and propagated activity held to one transition a cycle. The
+       runs agree with the sign-off drop run at the workload (1.18% against 1.25%). M8 and M9 now
+       repeat every 5.4 um, which gave 1.03% in place on the same layout and is not yet routed
 
 Findings of the protocol models
 ===============================

@@ -129,6 +129,15 @@ did not produce the figure.
      - --
      - --
      - --
+   * - `power-hot-slice`_
+     - mpa_pool
+     - routed, TT, hot-slice drop 1.77%
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
    * - `coverage`_
      - both
      - bench coverage and mutants
@@ -159,6 +168,7 @@ did not produce the figure.
 .. _flat-timing: flat-timing.rst
 .. _reset-and-scan-sims: reset-and-scan-sims.rst
 .. _power-checks: power-checks.rst
+.. _power-hot-slice: power-hot-slice.rst
 .. _coverage: coverage.rst
 .. _rtl-freeze: rtl-freeze.rst
 .. _pool-first-signoff: pool-first-signoff.rst

@@ -226,6 +226,8 @@ rebuilt on the new abstract before this check can judge that slice.
 Top drop with one hot slice
 ===========================
 
+The method below was replaced, and its figures with it (Top drop with a hot slice).
+
 Each rail is fed by 16 um pads on its own 50 um bump grid, VDD from (25, 25) um and VSS from (50,
 25) um (100 and 90 pads, each over at least one M9 strap of its rail). The bump map is not yet
 defined elsewhere, so this arrangement is an assumption of the check. The top's cells draw their

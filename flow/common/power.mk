@@ -137,26 +137,26 @@ macro-drop: $(POWER)/drop/drop.txt
 	  --supply $(POWER_SUPPLY) --limit $(SLICE_DROP_LIMIT) --pending $(POWER_PENDING) --key power/macro-drop
 
 # Top drop with one hot slice
-# Each rail is fed by 16 um pads on its own 50 um bump grid, the two grids half a pitch apart in x.
-# The hot slice draws its cells' power in the hot window and the macros' worst state at the
-# Liberty's clock energy (10 x 3.6 + 16 x 0.1 mW), an idle one its idle cells and 16 x 0.1 mW.
+# Each rail is fed at the bump points of the top's sign-off configuration, and each slice draws its
+# power at the points where the top's grid lands on its supply pins. The hot slice draws its cells'
+# power in the hot window and the macros' worst state at the Liberty's clock energy
+# (10 x 3.6 + 16 x 0.1 mW), an idle one its idle cells and 16 x 0.1 mW.
 TOP_DROP_LIMIT := 2.0
-BUMP_PITCH := 50
-BUMP_PAD := 16
-BUMP_ORIGINS := VDD 25 25 VSS 50 25
+POWER_BUMPS ?= $(BUMP_COPY)
 HOT_SLICE_MACROS_MW := 37.6
 IDLE_SLICE_MACROS_MW := 1.6
+HOT_ENV = LEVEL_DIR=$(mpa_pool_FLOW) DESIGN=mpa_pool SDC_FILE=$(mpa_pool_FLOW_SDC) CORNER=TT \
+  SLICE_VIEWS=$(POWER_SLICE_VIEWS) STAGE_IN=$(POWER_POOL_DB) POWER_SUPPLY=$(POWER_SUPPLY) \
+  POWER_BUMPS=$(POWER_BUMPS)
 
 $(POWER)/hot/hot.txt: $(POWER)/power_slice.txt flow/common/power_hot.tcl $(POWER_SCRIPTS) FORCE
 	@$(call need_file,$(POWER_POOL_DB),hot)
 	@$(call need_file,$(POWER_SLICE_VIEWS)_TT.lib,hot)
+	@$(call need_file,$(POWER_BUMPS),hot)
 	@mkdir -p $(POWER)/hot
 	@echo "Running the drop of mpa_pool in $(POWER_POOL_DB) at TT, one hot slice at a time"
-	@LEVEL_DIR=$(mpa_pool_FLOW) DESIGN=mpa_pool SDC_FILE=$(mpa_pool_FLOW_SDC) CORNER=TT \
-	  SLICE_VIEWS=$(POWER_SLICE_VIEWS) STAGE_IN=$(POWER_POOL_DB) POWER_RESULTS=$@ \
+	@$(HOT_ENV) POWER_RESULTS=$@ POWER_SOURCES=$(POWER)/hot \
 	  POWER_TABLE=$(POWER)/activity_hot.txt POWER_SLICE_RESULTS=$(POWER)/power_slice.txt \
-	  POWER_SOURCES=$(POWER)/hot POWER_SUPPLY=$(POWER_SUPPLY) POWER_TOP_LAYER=M9 \
-	  POWER_BUMP_PITCH=$(BUMP_PITCH) POWER_PAD=$(BUMP_PAD) POWER_BUMP_ORIGINS="$(BUMP_ORIGINS)" \
 	  POWER_HOT_MACROS_MW=$(HOT_SLICE_MACROS_MW) POWER_IDLE_MACROS_MW=$(IDLE_SLICE_MACROS_MW) \
 	  $(PNR_RUN) flow/common/power_hot.tcl > $(POWER)/hot/hot.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(POWER)/hot/hot.log; exit 1; }
@@ -167,8 +167,32 @@ slice-hot-drop: $(POWER)/hot/hot.txt
 	python3 scripts/power_hot.py --results $< --supply $(POWER_SUPPLY) --limit $(TOP_DROP_LIMIT) \
 	  --instances $(POOL_SLICES) --pending $(POWER_PENDING) --key power/hot-slice-drop
 
+# Top drop at the workload
+# The same method with the top's cells at the powers of a table of instances (the sign-off command's
+# power report of the top) and every slice at one power, to set beside the sign-off's drop run.
+# The slice's 9.278 mW is that run's total of 93.8 mW less the table's 19.5 mW, over eight slices.
+WORKLOAD_TABLE ?= $(BUILD)/signoff/mpa_pool/power/instances.tsv
+WORKLOAD_SLICE_MW ?= 9.278
+
+$(POWER)/workload/hot.txt: flow/common/power_hot.tcl $(FLOW_COMMON) FORCE
+	@$(call need_file,$(POWER_POOL_DB),workload)
+	@$(call need_file,$(WORKLOAD_TABLE),workload)
+	@$(call need_file,$(POWER_BUMPS),workload)
+	@mkdir -p $(POWER)/workload
+	@echo "Running the drop of mpa_pool in $(POWER_POOL_DB) at TT at the workload"
+	@$(HOT_ENV) POWER_RESULTS=$@ POWER_SOURCES=$(POWER)/workload \
+	  POWER_INSTANCE_TABLE=$(WORKLOAD_TABLE) POWER_WORKLOAD_SLICE_MW=$(WORKLOAD_SLICE_MW) \
+	  $(PNR_RUN) flow/common/power_hot.tcl > $(POWER)/workload/hot.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(POWER)/workload/hot.log; exit 1; }
+	@grep "^hot:" $(POWER)/workload/hot.log
+
+.PHONY: workload-drop
+workload-drop: $(POWER)/workload/hot.txt
+	python3 scripts/power_hot.py --results $< --supply $(POWER_SUPPLY) --limit $(TOP_DROP_LIMIT) \
+	  --instances $(POOL_SLICES) --runs 1
+
 $(POWER)/power_slice.txt $(POWER)/power_top.txt $(POWER)/cells_slice.txt $(POWER)/cells_top.txt \
-  $(POWER)/drop/drop.txt $(POWER)/hot/hot.txt: private PNR_THREADS := $(POWER_THREADS)
+  $(POWER)/drop/drop.txt $(POWER)/hot/hot.txt $(POWER)/workload/hot.txt: private PNR_THREADS := $(POWER_THREADS)
 
 .PHONY: power-checks
 power-checks: power-ratio slvt-share macro-drop slice-hot-drop
@@ -216,6 +240,8 @@ power-selftest:
 	python3 scripts/power_hot.py --results $(POWER_CASES)/power_hot_bare.txt --expect-failure
 	python3 scripts/power_hot.py --results $(POWER_CASES)/power_hot_short.txt --expect-failure
 	python3 scripts/power_hot.py --results $(POWER_CASES)/power_hot_unlanded.txt --expect-failure
+	python3 scripts/power_hot.py --results $(POWER_CASES)/power_hot_unfed.txt --expect-failure
+	python3 scripts/power_hot.py --results $(POWER_CASES)/power_hot_clean.txt --runs 1 --expect-failure
 	@$(call must_fail,python3 scripts/power_activity.py --vcd $(POWER)/power.vcd \
 	  --log $(POWER_CASES)/power_sim_unmarked.log --root power_tb.dut --out $(POWER)/selftest)
 	@$(call must_fail,$(call need_file,$(POWER)/no_such.odb,power))

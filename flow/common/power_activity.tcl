@@ -104,3 +104,32 @@ proc level_power {} {
   set pad [lindex $groups 23]
   return [list [expr {$total - $macro - $pad}] $macro $groups]
 }
+
+# Hold every propagated rate to one transition a cycle
+# The timer adds up the rates of a gate's inputs, which in deep XOR trees gives tens of
+# transitions a cycle. Without glitches a net changes at most once a cycle, so every rate that the
+# timer gives above that is set to one transition a cycle of the fastest clock, all at once, which
+# leaves a bound for the gates behind them. Annotated pins and clock networks keep their rates.
+# Returns the number of pins held.
+proc limit_activity {} {
+  set period {}
+  foreach clock [all_clocks] {
+    set clock_period [get_property $clock period]
+    if {$period eq {} || $clock_period < $period} {
+      set period $clock_period
+    }
+  }
+  set limit [expr {1.0 / [sta::time_ui_sta $period]}]
+  set limited {}
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction == output"] {
+    lassign [get_property $pin activity] rate duty origin
+    if {$origin eq "propagated" && $rate > $limit} {
+      lappend limited [list $pin $duty]
+    }
+  }
+  foreach entry $limited {
+    lassign $entry pin duty
+    set_power_activity -pins $pin -activity 1.0 -duty $duty
+  }
+  return [llength $limited]
+}

@@ -19,8 +19,8 @@ add_pdn_stripe -grid core -layer M5 -width $core_strap_width -spacing $core_stra
   -pitch $core_strap_pitch -offset $core_strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.6
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.6
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.6
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.6
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -40,10 +40,9 @@ add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 pdngen
 
 # Check that every strap and landing joins its net
-# The platform gives M8 and M9 no resistance, which stops any drop analysis of this grid, so they
-# take the extraction rules' values.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+foreach {layer resistance} $supply_layer_resistance {
+  set_layer_rc -layer $layer -resistance $resistance
+}
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name -floorplanning
 }

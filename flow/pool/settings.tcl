@@ -123,16 +123,22 @@ set route_rounds 64
 
 # Power grid
 # The core grid runs rails on M1 and M2, straps on M5 and M6 where cells stand, and a mesh on M7,
-# M8 and M9 over the whole die. M8 and M9 carry no signals, so their straps are wide. Over each
-# slice, M6 straps at the landing pitch cross the slice's M5 supply straps, and the slice's own
-# drop analysis is fed at exactly those crossings. The pins on the south and north edges keep
-# clear of the core M5 straps, whose pairs repeat every 5.4 um.
+# M8 and M9 over the whole die. M8 and M9 carry no signals, so their straps are wide, and they
+# repeat every 5.4 um, twice as often as M7, because the spread from the bumps on these two layers
+# is the largest part of the top's drop (Top drop with a hot slice). Over each slice, M6 straps at
+# the landing pitch cross the slice's M5 supply straps, and the slice's own drop analysis is fed at
+# exactly those crossings. The pins on the south and north edges keep clear of the core M5 straps,
+# whose pairs repeat every 5.4 um.
 set core_strap_width 0.12
 set core_strap_spacing 0.072
 set core_strap_pitch 5.4
 set core_strap_offset 2.7
 set landing_pitch 10.8
 set landing_offset 2.7
+
+# The platform gives M8 and M9 no resistance, which stops any drop analysis of this grid, so they
+# take the extraction rules' values (per um, as set_layer_rc takes them).
+set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # Bumps
 # For the drop analysis each rail is fed from bumps 50 um apart under 16 um pads, VDD's and VSS's
