@@ -75,6 +75,12 @@ ordinal is the lookup's ordinal. At most one block can match. Only LIVE blocks t
 past the table's length, or into a block that is still filling, matches nothing and returns a miss at
 the fixed latency.
 
+Each pair of slices has its own copy of every table and ordinal that the 64 compares read (the four
+lookups at IN, the incoming write and the four buffer slots), and each copy feeds only the 16 blocks
+that its pair holds. A single register drove all 64 compares through 300 to 480 ps of buffers on the
+routed top (Pool second route). The copies are registers of the RTL, loaded with the original, and
+synthesis keeps every register under its own name, so they are not joined again.
+
 Lookup pipeline
 ===============
 
@@ -98,7 +104,7 @@ n+k-1.
      - n+1
      - top, south spine
      - Compare of table and ordinal with the 64 descriptors, one-hot match per lookup and per
-       buffered write
+       buffered write, and the buffered writes whose block a lookup will read at TX
    * - 3 TX
      - n+2
      - top, south spine
@@ -263,6 +269,14 @@ k+1 and can first issue at TX at edge k+2. At each TX edge the following apply:
 #. Otherwise a buffered write may issue when no lookup at TX in that cycle reads its block and no
    older buffered write targets the same block. The oldest such write issues, and at most one
    issues per cycle.
+
+Whether a lookup at TX reads a buffered write's block is decided one edge earlier, as the lookup
+enters TM. A lookup and a buffered write compare the same fields with the same descriptors, so they
+match one block exactly when their tables and ordinals are equal and a block matches at all, and a
+write that matches none is dropped anyway. Each slot therefore compares its table and ordinal with
+those of the valid requests at IN and keeps the outcome in a register. In the same way, a write
+that enters the buffer records which other slots hold its table and ordinal. The rules above hold
+to the cycle as before.
 
 A write never displaces a lookup and has no wait limit. A write whose block is read in every cycle
 waits until a cycle without such a lookup, while writes to other blocks pass it. Order is kept
@@ -593,7 +607,7 @@ The top's registers that load only under an enable are therefore clocked through
 its RTL, one gate for each group of registers that share an enable, such as a stage's fields or a
 descriptor entry. The valid bits, the select and drain registers of the stations, the allocation
 engine's state and the register port stay on the ungated clock. With no lookup, write or register
-transfer, 8,822 of the top's 9,442 flip-flops are not clocked.
+transfer, 9,291 of the top's 9,935 flip-flops are not clocked.
 
 .. list-table::
    :header-rows: 1
@@ -604,17 +618,17 @@ transfer, 8,822 of the top's 9,442 flip-flops are not clocked.
      - Enable
      - Gates x flops
    * - ``mpa_lookup_input``
-     - IN table, row and key of a port
+     - IN table, row and key of a port, and a copy of its table and ordinal for each pair
      - The port's ``lookup_valid``
-     - 4 x 108
+     - 4 x 156
    * - ``mpa_translate``
      - TM match vector, row and key of a port
      - The port's IN valid
      - 4 x 160
    * - ``mpa_translate``
-     - TM match vector of a buffer slot
+     - TM match vector of a buffer slot, and a flag for each pair's blocks
      - Slot loaded or valid
-     - 4 x 64
+     - 4 x 68
    * - ``mpa_translate``
      - TX block, row and key of a port
      - The port's TM valid
@@ -636,17 +650,17 @@ transfer, 8,822 of the top's 9,442 flip-flops are not clocked.
      - Reset, a command being accepted, or engine busy
      - 1 x 82
    * - ``mpa_write_path``
-     - Accepted write
-     - Write accepted
-     - 1 x 156
+     - Accepted write, and a copy of its table and ordinal for each pair
+     - ``write_valid``
+     - 1 x 204
    * - ``mpa_write_path``
      - Buffer slot
      - Slot loaded
-     - 4 x 148
+     - 4 x 196
    * - ``mpa_write_path``
-     - Slot ages
+     - Slot ages, and the slots that share a block
      - Reset, or a write entering the buffer
-     - 1 x 16
+     - 1 x 32
    * - ``mpa_write_path``
      - Write lane at TX
      - Zero-fill, or any slot valid
@@ -672,9 +686,9 @@ transfer, 8,822 of the top's 9,442 flip-flops are not clocked.
      - Any port valid at RM
      - 1 x 184
    * - ``mpa_reg_bank``
-     - Read data, last command, ``INJECT_POSITION``
+     - Read data, last command, ``INJECT_POSITION``, decode of the written register
      - Reset, or a register access held
-     - 1 x 53
+     - 1 x 58
    * - ``mpa_reg_bank``
      - Block and row of each port's uncorrectable error
      - Any uncorrectable error at OUT
@@ -690,13 +704,16 @@ transfer, 8,822 of the top's 9,442 flip-flops are not clocked.
    * - Total
      -
      -
-     - 205 x 8,822
+     - 205 x 9,291
 
 A gate's enable must settle before the clock edge reaches the gate, which stands ahead of its
 registers in the tree. Every enable therefore comes from a register or through a few gates after one.
 Where the exact load condition comes late, the gate opens on an earlier condition that includes it,
-and the registers keep their own condition. The TX fields open on the TM valid, because the served
-flag passes the match vectors. The write lane opens while any slot is valid, because the issue
+and the registers keep their own condition. The TX fields load with every TM valid, because a lookup
+that is not served leaves no slice valid and no record, so its fields are never read. The accepted
+write's registers load whenever ``write_valid`` is high, because they are read only at the edge
+after an accepted write, and ``write_ready`` then stays out of the gate's enable. The write lane
+opens while any slot is valid, because the issue
 passes the arbitration. A counter opens on the settled access, because a clearing write also passes
 the address decode. The allocation engine marks the descriptor entries that the next edge can write,
 decoded from its own registers (the popped block, the commanded table and its tail, the engine's
@@ -760,17 +777,17 @@ include its 16 macros and 9 clock gates.
      - 2,632 um\ :sup:`2`
      - 34,000 cells
    * - ``mpa_pool``, own logic
-     - 38,389
-     - 9,442
+     - 39,488
+     - 9,935
      - --
      - 30,000 cells
    * - Pool, eight slices
-     - 180,685
-     - 40,490
+     - 181,784
+     - 40,983
      - --
      - about 300,000 cells
 
-The pool comes to about 181,000 cells against the planned 300,000. The top's own logic lost about
+The pool comes to about 182,000 cells against the planned 300,000. The top's own logic lost about
 4,000 cells when its enables became clock gates, since a gated register needs no multiplexer, and
 its area is not broken out by synthesis beside the slices' views. ``NUM_SLICES`` stays 8, because 8
 is the largest accepted value and comes nearest the plan. Four slices would give at most about

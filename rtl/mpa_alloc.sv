@@ -9,6 +9,7 @@ module mpa_alloc
 
   // Command from the register bank
   input  logic                  command_valid,
+  input  logic                  access_valid,
   input  logic [TABLE_BITS-1:0] command_table,
   input  logic                  command_release,
   output logic                  command_accept,
@@ -22,21 +23,18 @@ module mpa_alloc
   input  logic [BLOCKS-1:0][TABLE_BITS-1:0]   block_table,
   input  logic [BLOCKS-1:0][ORDINAL_BITS-1:0] block_ordinal,
   input  logic [BLOCKS-1:0][BLOCK_BITS-1:0]   block_successor,
-  input  logic [TABLES-1:0][BLOCK_BITS-1:0]   table_head,
   input  logic [TABLES-1:0][BLOCK_BITS-1:0]   table_tail,
   input  logic [TABLES-1:0][ORDINAL_BITS:0]   table_length,
 
   // Descriptor updates
-  output logic                    block_write,
-  output logic [BLOCK_BITS-1:0]   block_index,
+  output logic [BLOCKS-1:0]       block_write,
   output logic [1:0]              block_state_value,
   output logic [TABLE_BITS-1:0]   block_table_value,
   output logic [ORDINAL_BITS-1:0] block_ordinal_value,
-  output logic                    successor_write,
-  output logic [BLOCK_BITS-1:0]   successor_index,
+  output logic [BLOCKS-1:0]       successor_write,
   output logic [BLOCK_BITS-1:0]   successor_value,
-  output logic                    table_write,
-  output logic [TABLE_BITS-1:0]   table_index,
+  output logic [TABLES-1:0]       table_write,
+  output logic [TABLES-1:0]       head_write,
   output logic [BLOCK_BITS-1:0]   table_head_value,
   output logic [BLOCK_BITS-1:0]   table_tail_value,
   output logic [ORDINAL_BITS:0]   table_length_value,
@@ -120,8 +118,11 @@ module mpa_alloc
     table_empty <= table_length[command_table] == '0;
   end
 
-  // Accept a prepared command
-  assign command_accept = command_valid && prepared;
+  // Accept a prepared command.
+  // A prepared command is still held by the register port with the same address and write flag,
+  // so only the port's valid, which falls when the request is withdrawn, is read again. This keeps
+  // the address decode out of the descriptor writes.
+  assign command_accept = access_valid && prepared;
   assign engine_busy = state != IDLE;
   assign no_free_block = free_count == '0;
   assign append = command_accept && !release_command && !no_free_block;
@@ -278,41 +279,42 @@ module mpa_alloc
     end
   end
 
-  // Update block descriptors
+  // Update block descriptors.
+  // Each entry's write is decoded from registers and qualified by the acceptance last, so the
+  // acceptance meets no index multiplexer or decoder on its way to the 64 entries. The values are
+  // chosen by registers alone, because a command is accepted only while the engine is idle and so
+  // never in a commit.
   always_comb begin
-    block_write = 1'b0;
-    block_index = engine_block;
-    block_state_value = LIVE;
-    block_table_value = engine_table;
-    block_ordinal_value = ORDINAL_BITS'(engine_length);
-    if (append) begin
-      block_write = 1'b1;
-      block_index = popped;
-      block_state_value = FILLING;
-      block_table_value = table_number;
-      block_ordinal_value = ORDINAL_BITS'(length);
-    end else if (release_tail) begin
-      block_write = 1'b1;
-      block_index = tail;
+    for (int block = 0; block < BLOCKS; block++) begin
+      block_write[block] =
+        (append && (fresh_next < (BLOCK_BITS + 1)'(BLOCKS) ? fresh_next == (BLOCK_BITS + 1)'(block) :
+                    recycled_head == BLOCK_BITS'(block))) ||
+        (release_tail && tail == BLOCK_BITS'(block)) ||
+        (state == COMMIT && engine_block == BLOCK_BITS'(block));
+    end
+    if (state == COMMIT) begin
+      block_state_value = LIVE;
+      block_table_value = engine_table;
+      block_ordinal_value = ORDINAL_BITS'(engine_length);
+    end else if (release_command) begin
       block_state_value = FREE;
       block_table_value = table_number;
       block_ordinal_value = ORDINAL_BITS'(length - 1'b1);
-    end else if (state == COMMIT) begin
-      block_write = 1'b1;
+    end else begin
+      block_state_value = FILLING;
+      block_table_value = table_number;
+      block_ordinal_value = ORDINAL_BITS'(length);
     end
   end
 
   // Link a committed block after the tail, or a held block after the free list's tail
   always_comb begin
-    successor_write = 1'b0;
-    successor_index = engine_tail;
-    successor_value = engine_block;
-    if (state == COMMIT) begin
-      successor_write = engine_length != '0;
-    end else if (state == HOLD && hold_count == 5'd1) begin
-      successor_write = !recycled_empty;
-      successor_index = recycled_tail;
+    for (int block = 0; block < BLOCKS; block++) begin
+      successor_write[block] =
+        (state == COMMIT && engine_length != '0 && engine_tail == BLOCK_BITS'(block)) ||
+        (state == HOLD && hold_count == 5'd1 && !recycled_empty && recycled_tail == BLOCK_BITS'(block));
     end
+    successor_value = engine_block;
   end
 
   // Mark the descriptor entries that the next edge can write.
@@ -332,28 +334,26 @@ module mpa_alloc
     end
   end
 
-  // Update table descriptors
+  // Update table descriptors in the same way.
+  // Only a commit to an empty table moves the head, so the head has a write of its own.
   always_comb begin
-    table_write = 1'b0;
-    table_index = engine_table;
-    table_head_value = table_head[engine_table];
-    table_tail_value = engine_block;
-    table_length_value = engine_length + 1'b1;
-    if (release_tail) begin
-      table_write = 1'b1;
-      table_index = table_number;
-      table_head_value = table_head[table_number];
-      table_tail_value = tail;
-      table_length_value = length - 1'b1;
-    end else if (state == COMMIT) begin
-      table_write = 1'b1;
-      if (engine_length == '0) begin
-        table_head_value = engine_block;
-      end
-    end else if (state == RETAIL && predecessor_found) begin
-      table_write = 1'b1;
+    for (int entry = 0; entry < TABLES; entry++) begin
+      table_write[entry] =
+        (release_tail && table_number == TABLE_BITS'(entry)) ||
+        ((state == COMMIT || (state == RETAIL && predecessor_found)) &&
+         engine_table == TABLE_BITS'(entry));
+      head_write[entry] = state == COMMIT && engine_length == '0 && engine_table == TABLE_BITS'(entry);
+    end
+    table_head_value = engine_block;
+    if (state == COMMIT) begin
+      table_tail_value = engine_block;
+      table_length_value = engine_length + 1'b1;
+    end else if (state == RETAIL) begin
       table_tail_value = predecessor;
       table_length_value = engine_length;
+    end else begin
+      table_tail_value = tail;
+      table_length_value = length - 1'b1;
     end
   end
 

@@ -12,20 +12,18 @@ module mpa_descriptors
   input  logic [TABLES-1:0] table_clock_enable,
 
   // Block state, table and ordinal
-  input  logic                    block_write,
-  input  logic [BLOCK_BITS-1:0]   block_index,
+  input  logic [BLOCKS-1:0]       block_write,
   input  logic [1:0]              block_state_value,
   input  logic [TABLE_BITS-1:0]   block_table_value,
   input  logic [ORDINAL_BITS-1:0] block_ordinal_value,
 
   // Block successor
-  input  logic                  successor_write,
-  input  logic [BLOCK_BITS-1:0] successor_index,
+  input  logic [BLOCKS-1:0]     successor_write,
   input  logic [BLOCK_BITS-1:0] successor_value,
 
   // Table head, tail and length
-  input  logic                  table_write,
-  input  logic [TABLE_BITS-1:0] table_index,
+  input  logic [TABLES-1:0]     table_write,
+  input  logic [TABLES-1:0]     head_write,
   input  logic [BLOCK_BITS-1:0] table_head_value,
   input  logic [BLOCK_BITS-1:0] table_tail_value,
   input  logic [ORDINAL_BITS:0] table_length_value,
@@ -60,7 +58,7 @@ module mpa_descriptors
         block_state[block] <= FREE;
         block_table[block] <= '0;
         block_ordinal[block] <= '0;
-      end else if (block_write && block_index == BLOCK_BITS'(block)) begin
+      end else if (block_write[block]) begin
         block_state[block] <= block_state_value;
         block_table[block] <= block_table_value;
         block_ordinal[block] <= block_ordinal_value;
@@ -70,7 +68,7 @@ module mpa_descriptors
     always_ff @(posedge block_clk) begin
       if (reset) begin
         block_successor[block] <= '0;
-      end else if (successor_write && successor_index == BLOCK_BITS'(block)) begin
+      end else if (successor_write[block]) begin
         block_successor[block] <= successor_value;
       end
     end
@@ -92,10 +90,14 @@ module mpa_descriptors
         table_head[table_number] <= '0;
         table_tail[table_number] <= '0;
         table_length[table_number] <= '0;
-      end else if (table_write && table_index == TABLE_BITS'(table_number)) begin
-        table_head[table_number] <= table_head_value;
-        table_tail[table_number] <= table_tail_value;
-        table_length[table_number] <= table_length_value;
+      end else begin
+        if (head_write[table_number]) begin
+          table_head[table_number] <= table_head_value;
+        end
+        if (table_write[table_number]) begin
+          table_tail[table_number] <= table_tail_value;
+          table_length[table_number] <= table_length_value;
+        end
       end
     end
   end

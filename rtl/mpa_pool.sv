@@ -84,6 +84,8 @@ module mpa_pool
   logic [PORTS-1:0][TABLE_BITS-1:0] request_table;
   logic [PORTS-1:0][13:0]           request_row;
   logic [PORTS-1:0][KEY_BITS-1:0]   request_key;
+  logic [PAIRS-1:0][PORTS-1:0][TABLE_BITS-1:0]   pair_request_table;
+  logic [PAIRS-1:0][PORTS-1:0][ORDINAL_BITS-1:0] pair_request_ordinal;
 
   logic [BLOCKS-1:0][1:0]              block_state;
   logic [BLOCKS-1:0][TABLE_BITS-1:0]   block_table;
@@ -92,16 +94,14 @@ module mpa_pool
   logic [TABLES-1:0][BLOCK_BITS-1:0]   table_head;
   logic [TABLES-1:0][BLOCK_BITS-1:0]   table_tail;
   logic [TABLES-1:0][ORDINAL_BITS:0]   table_length;
-  logic                                block_write;
-  logic [BLOCK_BITS-1:0]               block_index;
+  logic [BLOCKS-1:0]                   block_write;
   logic [1:0]                          block_state_value;
   logic [TABLE_BITS-1:0]               block_table_value;
   logic [ORDINAL_BITS-1:0]             block_ordinal_value;
-  logic                                successor_write;
-  logic [BLOCK_BITS-1:0]               successor_index;
+  logic [BLOCKS-1:0]                   successor_write;
   logic [BLOCK_BITS-1:0]               successor_value;
-  logic                                table_write;
-  logic [TABLE_BITS-1:0]               table_index;
+  logic [TABLES-1:0]                   table_write;
+  logic [TABLES-1:0]                   head_write;
   logic [BLOCK_BITS-1:0]               table_head_value;
   logic [BLOCK_BITS-1:0]               table_tail_value;
   logic [ORDINAL_BITS:0]               table_length_value;
@@ -125,9 +125,15 @@ module mpa_pool
   logic [3:0][TABLE_BITS-1:0]   slot_table;
   logic [3:0][ORDINAL_BITS-1:0] slot_ordinal;
   logic [3:0][3:0]              slot_older;
+  logic [3:0][3:0]              slot_same;
   logic [3:0]                   slot_load;
   logic [TABLE_BITS-1:0]        input_table;
   logic [ORDINAL_BITS-1:0]      input_ordinal;
+  logic [PAIRS-1:0][3:0]                   pair_slot_load;
+  logic [PAIRS-1:0][3:0][TABLE_BITS-1:0]   pair_slot_table;
+  logic [PAIRS-1:0][3:0][ORDINAL_BITS-1:0] pair_slot_ordinal;
+  logic [PAIRS-1:0][TABLE_BITS-1:0]        pair_input_table;
+  logic [PAIRS-1:0][ORDINAL_BITS-1:0]      pair_input_ordinal;
   logic [3:0]                   slot_issue;
   logic [3:0]                   slot_drop;
   logic [BLOCK_BITS-1:0]        issue_block;
@@ -209,17 +215,19 @@ module mpa_pool
 
   // IN
   mpa_lookup_input u_lookup_input (
-    .clk           (clk),
-    .reset         (reset),
-    .scan_en       (scan_en),
-    .lookup_valid  (lookup_valid),
-    .lookup_table  (lookup_table),
-    .lookup_row    (lookup_row),
-    .lookup_key    (lookup_key),
-    .request_valid (request_valid),
-    .request_table (request_table),
-    .request_row   (request_row),
-    .request_key   (request_key)
+    .clk                  (clk),
+    .reset                (reset),
+    .scan_en              (scan_en),
+    .lookup_valid         (lookup_valid),
+    .lookup_table         (lookup_table),
+    .lookup_row           (lookup_row),
+    .lookup_key           (lookup_key),
+    .request_valid        (request_valid),
+    .request_table        (request_table),
+    .request_row          (request_row),
+    .request_key          (request_key),
+    .pair_request_table   (pair_request_table),
+    .pair_request_ordinal (pair_request_ordinal)
   );
 
   // TM and TX
@@ -231,6 +239,8 @@ module mpa_pool
     .request_table        (request_table),
     .request_row          (request_row),
     .request_key          (request_key),
+    .pair_request_table   (pair_request_table),
+    .pair_request_ordinal (pair_request_ordinal),
     .block_state          (block_state),
     .block_table          (block_table),
     .block_ordinal        (block_ordinal),
@@ -238,9 +248,15 @@ module mpa_pool
     .slot_table           (slot_table),
     .slot_ordinal         (slot_ordinal),
     .slot_older           (slot_older),
+    .slot_same            (slot_same),
     .slot_load            (slot_load),
     .input_table          (input_table),
     .input_ordinal        (input_ordinal),
+    .pair_slot_load       (pair_slot_load),
+    .pair_slot_table      (pair_slot_table),
+    .pair_slot_ordinal    (pair_slot_ordinal),
+    .pair_input_table     (pair_input_table),
+    .pair_input_ordinal   (pair_input_ordinal),
     .slot_issue           (slot_issue),
     .slot_drop            (slot_drop),
     .issue_block          (issue_block),
@@ -265,15 +281,13 @@ module mpa_pool
     .block_clock_enable  (block_clock_enable),
     .table_clock_enable  (table_clock_enable),
     .block_write         (block_write),
-    .block_index         (block_index),
     .block_state_value   (block_state_value),
     .block_table_value   (block_table_value),
     .block_ordinal_value (block_ordinal_value),
     .successor_write     (successor_write),
-    .successor_index     (successor_index),
     .successor_value     (successor_value),
     .table_write         (table_write),
-    .table_index         (table_index),
+    .head_write          (head_write),
     .table_head_value    (table_head_value),
     .table_tail_value    (table_tail_value),
     .table_length_value  (table_length_value),
@@ -291,6 +305,7 @@ module mpa_pool
     .reset               (reset),
     .scan_en             (scan_en),
     .command_valid       (command_valid),
+    .access_valid        (access_valid),
     .command_table       (command_table),
     .command_release     (command_release),
     .command_accept      (command_accept),
@@ -302,19 +317,16 @@ module mpa_pool
     .block_table         (block_table),
     .block_ordinal       (block_ordinal),
     .block_successor     (block_successor),
-    .table_head          (table_head),
     .table_tail          (table_tail),
     .table_length        (table_length),
     .block_write         (block_write),
-    .block_index         (block_index),
     .block_state_value   (block_state_value),
     .block_table_value   (block_table_value),
     .block_ordinal_value (block_ordinal_value),
     .successor_write     (successor_write),
-    .successor_index     (successor_index),
     .successor_value     (successor_value),
     .table_write         (table_write),
-    .table_index         (table_index),
+    .head_write          (head_write),
     .table_head_value    (table_head_value),
     .table_tail_value    (table_tail_value),
     .table_length_value  (table_length_value),
@@ -342,9 +354,15 @@ module mpa_pool
     .slot_table           (slot_table),
     .slot_ordinal         (slot_ordinal),
     .slot_older           (slot_older),
+    .slot_same            (slot_same),
     .slot_load            (slot_load),
     .input_table          (input_table),
     .input_ordinal        (input_ordinal),
+    .pair_slot_load       (pair_slot_load),
+    .pair_slot_table      (pair_slot_table),
+    .pair_slot_ordinal    (pair_slot_ordinal),
+    .pair_input_table     (pair_input_table),
+    .pair_input_ordinal   (pair_input_ordinal),
     .slot_issue           (slot_issue),
     .slot_drop            (slot_drop),
     .issue_block          (issue_block),

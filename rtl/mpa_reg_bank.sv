@@ -65,7 +65,12 @@ module mpa_reg_bank
   localparam logic [31:0] ID_VALUE = 32'h4D50_4101;
   localparam logic [31:0] CONFIG_VALUE = {8'd0, 8'(TABLES), 8'(BLOCKS), 8'(NUM_SLICES)};
 
-  logic                                 register_write;
+  logic                                 settled_write;
+  logic                                 inject_write;
+  logic                                 corrected_write;
+  logic                                 uncorrectable_write;
+  logic                                 collision_write;
+  logic                                 dropped_write;
   logic                                 read_settled;
   logic [31:0]                          read_value;
   logic [TABLE_BITS-1:0]                last_command_table;
@@ -112,7 +117,21 @@ module mpa_reg_bank
   end
 
   assign access_done = command_valid ? command_accept : read_settled;
-  assign register_write = access_valid && access_write && !command_valid && read_settled;
+
+  // Decode the written register while the read settles.
+  // Address and write flag are held for the whole access, so the decode taken at its first cycle
+  // still holds when the write is performed, and the address compares stay out of the clears.
+  always_ff @(posedge access_clk) begin
+    if (access_valid) begin
+      inject_write <= access_write && access_address == INJECT_POSITION_ADDRESS;
+      corrected_write <= access_write && access_address == CORRECTED_ADDRESS;
+      uncorrectable_write <= access_write && access_address == UNCORRECTABLE_ADDRESS;
+      collision_write <= access_write && access_address == COLLISION_ADDRESS;
+      dropped_write <= access_write && access_address == DROPPED_ADDRESS;
+    end
+  end
+
+  assign settled_write = access_valid && read_settled;
 
   always_ff @(posedge access_clk) begin
     if (reset) begin
@@ -128,7 +147,7 @@ module mpa_reg_bank
   always_ff @(posedge access_clk) begin
     if (reset) begin
       inject_position <= 14'h0080;
-    end else if (register_write && access_address == INJECT_POSITION_ADDRESS) begin
+    end else if (settled_write && inject_write) begin
       inject_position <= {access_write_data[14:8], access_write_data[6:0]};
     end
   end
@@ -206,7 +225,7 @@ module mpa_reg_bank
   mpa_event_counter u_corrected (
     .clk   (corrected_clk),
     .reset (reset),
-    .clear (register_write && access_address == CORRECTED_ADDRESS),
+    .clear (settled_write && corrected_write),
     .event_flags (corrected_seen),
     .count (corrected_count)
   );
@@ -214,7 +233,7 @@ module mpa_reg_bank
   mpa_event_counter u_uncorrectable (
     .clk   (uncorrectable_clk),
     .reset (reset),
-    .clear (register_write && access_address == UNCORRECTABLE_ADDRESS),
+    .clear (settled_write && uncorrectable_write),
     .event_flags (uncorrectable_seen),
     .count (uncorrectable_count)
   );
@@ -222,7 +241,7 @@ module mpa_reg_bank
   mpa_event_counter u_collision (
     .clk   (collision_clk),
     .reset (reset),
-    .clear (register_write && access_address == COLLISION_ADDRESS),
+    .clear (settled_write && collision_write),
     .event_flags (collision_seen),
     .count (collision_count)
   );
@@ -230,7 +249,7 @@ module mpa_reg_bank
   mpa_event_counter u_dropped (
     .clk   (dropped_clk),
     .reset (reset),
-    .clear (register_write && access_address == DROPPED_ADDRESS),
+    .clear (settled_write && dropped_write),
     .event_flags (dropped_seen),
     .count (dropped_count)
   );

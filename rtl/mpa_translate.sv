@@ -2,16 +2,21 @@
 
 module mpa_translate
   import mpa_pkg::*;
+#(
+  parameter int PAIRS = NUM_SLICES / 2
+)
 (
   input  logic clk,
   input  logic reset,
   input  logic scan_en,
 
-  // Requests from IN
-  input  logic [PORTS-1:0]                 request_valid,
-  input  logic [PORTS-1:0][TABLE_BITS-1:0] request_table,
-  input  logic [PORTS-1:0][13:0]           request_row,
-  input  logic [PORTS-1:0][KEY_BITS-1:0]   request_key,
+  // Requests from IN, with a copy of table and ordinal for each pair's block compares
+  input  logic [PORTS-1:0]                              request_valid,
+  input  logic [PORTS-1:0][TABLE_BITS-1:0]              request_table,
+  input  logic [PORTS-1:0][13:0]                        request_row,
+  input  logic [PORTS-1:0][KEY_BITS-1:0]                request_key,
+  input  logic [PAIRS-1:0][PORTS-1:0][TABLE_BITS-1:0]   pair_request_table,
+  input  logic [PAIRS-1:0][PORTS-1:0][ORDINAL_BITS-1:0] pair_request_ordinal,
 
   // Descriptors
   input  logic [BLOCKS-1:0][1:0]              block_state,
@@ -23,9 +28,17 @@ module mpa_translate
   input  logic [3:0][TABLE_BITS-1:0]   slot_table,
   input  logic [3:0][ORDINAL_BITS-1:0] slot_ordinal,
   input  logic [3:0][3:0]              slot_older,
+  input  logic [3:0][3:0]              slot_same,
   input  logic [3:0]                   slot_load,
   input  logic [TABLE_BITS-1:0]        input_table,
   input  logic [ORDINAL_BITS-1:0]      input_ordinal,
+
+  // Copies of the slots' fields for each pair's block compares
+  input  logic [PAIRS-1:0][3:0]                   pair_slot_load,
+  input  logic [PAIRS-1:0][3:0][TABLE_BITS-1:0]   pair_slot_table,
+  input  logic [PAIRS-1:0][3:0][ORDINAL_BITS-1:0] pair_slot_ordinal,
+  input  logic [PAIRS-1:0][TABLE_BITS-1:0]        pair_input_table,
+  input  logic [PAIRS-1:0][ORDINAL_BITS-1:0]      pair_input_ordinal,
   output logic [3:0]                   slot_issue,
   output logic [3:0]                   slot_drop,
   output logic [BLOCK_BITS-1:0]        issue_block,
@@ -61,10 +74,16 @@ module mpa_translate
   logic [3:0][BLOCKS-1:0]               slot_match;
   // verilator lint_on MULTIDRIVEN
   logic [BLOCKS-1:0]                    input_match;
+  logic                                 input_read;
+  logic [3:0]                           kept_read;
+  logic [3:0]                           next_slot_read;
   logic [PORTS-1:0]                     lookup_matched;
   logic [PORTS-1:0][BLOCK_BITS-1:0]     lookup_block;
   logic [PORTS-1:0]                     served;
   logic [3:0]                           slot_matched;
+  // verilator lint_off MULTIDRIVEN
+  logic [3:0][PAIRS-1:0]                slot_found;
+  // verilator lint_on MULTIDRIVEN
   logic [3:0][BLOCK_BITS-1:0]           slot_block;
   logic [3:0]                           slot_read;
   logic [3:0]                           slot_behind;
@@ -89,15 +108,17 @@ module mpa_translate
     return block;
   endfunction
 
-  // Compare with every LIVE descriptor
+  // Compare with every LIVE descriptor, each block with its pair's copy of table and ordinal
   function automatic logic [BLOCKS-1:0] compare(
-    logic [BLOCKS-1:0][ENTRY_BITS-1:0] entries,
-    logic [TABLE_BITS-1:0]             table_number,
-    logic [ORDINAL_BITS-1:0]           ordinal
+    logic [BLOCKS-1:0][ENTRY_BITS-1:0]  entries,
+    logic [PAIRS-1:0][TABLE_BITS-1:0]   table_number,
+    logic [PAIRS-1:0][ORDINAL_BITS-1:0] ordinal
   );
     logic [BLOCKS-1:0] match;
+    int pair;
     for (int block = 0; block < BLOCKS; block++) begin
-      match[block] = entries[block] == {1'b1, table_number, ordinal};
+      pair = (block % NUM_SLICES) / 2;
+      match[block] = entries[block] == {1'b1, table_number[pair], ordinal[pair]};
     end
     return match;
   endfunction
@@ -128,8 +149,16 @@ module mpa_translate
       .gated_clk   (tm_clk)
     );
 
+    logic [PAIRS-1:0][TABLE_BITS-1:0]   port_table;
+    logic [PAIRS-1:0][ORDINAL_BITS-1:0] port_ordinal;
+
+    for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+      assign port_table[pair] = pair_request_table[pair][port];
+      assign port_ordinal[pair] = pair_request_ordinal[pair][port];
+    end
+
     always_ff @(posedge tm_clk) begin
-      lookup_match[port] <= compare(descriptor_entry, request_table[port], request_row[port][13:8]);
+      lookup_match[port] <= compare(descriptor_entry, port_table, port_ordinal);
       lookup_row[port] <= request_row[port][7:0];
       lookup_key[port] <= request_key[port];
     end
@@ -137,10 +166,24 @@ module mpa_translate
 
   // TM for buffered writes, translated again at every edge.
   // The write entering a slot has a lane of its own, so no select sits ahead of the compares.
-  assign input_match = compare(descriptor_entry, input_table, input_ordinal);
+  assign input_match = compare(descriptor_entry, pair_input_table, pair_input_ordinal);
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
-    logic slot_clk;
+    logic                               slot_clk;
+    logic [PAIRS-1:0][TABLE_BITS-1:0]   copy_table;
+    logic [PAIRS-1:0][ORDINAL_BITS-1:0] copy_ordinal;
+    logic [BLOCKS-1:0]                  load_select;
+    logic [BLOCKS-1:0]                  next_match;
+
+    // Take each block's fields and load select from its pair's copies
+    for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
+      assign copy_table[pair] = pair_slot_table[pair][slot];
+      assign copy_ordinal[pair] = pair_slot_ordinal[pair][slot];
+    end
+
+    for (genvar block = 0; block < BLOCKS; block++) begin : g_block
+      assign load_select[block] = pair_slot_load[(block % NUM_SLICES) / 2][slot];
+    end
 
     mpa_clock_gate u_clock_gate (
       .clk         (clk),
@@ -149,12 +192,56 @@ module mpa_translate
       .gated_clk   (slot_clk)
     );
 
+    assign next_match = (input_match & load_select) |
+                        (compare(descriptor_entry, copy_table, copy_ordinal) & ~load_select);
+
     always_ff @(posedge slot_clk) begin
-      if (slot_load[slot]) begin
-        slot_match[slot] <= input_match;
-      end else begin
-        slot_match[slot] <= compare(descriptor_entry, slot_table[slot], slot_ordinal[slot]);
+      slot_match[slot] <= next_match;
+    end
+
+    // Flag a match among each pair's blocks.
+    // The drop and the lane's choice at TX then read four flags instead of the whole match vector.
+    always_ff @(posedge slot_clk) begin
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        slot_found[slot][pair] <= 1'b0;
+        for (int block = 0; block < BLOCKS; block++) begin
+          if ((block % NUM_SLICES) / 2 == pair && next_match[block]) begin
+            slot_found[slot][pair] <= 1'b1;
+          end
+        end
       end
+    end
+  end
+
+  // Mark at TM the slots whose block a lookup will read at TX.
+  // A lookup and a slot match one block exactly when their tables and ordinals are equal and a block
+  // matches, and a slot that matches none is dropped anyway. The lane therefore takes the mark from a
+  // register instead of from the match vectors and the TM valids.
+  always_comb begin
+    input_read = 1'b0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (request_valid[port] && request_table[port] == input_table &&
+          request_row[port][13:8] == input_ordinal) begin
+        input_read = 1'b1;
+      end
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      kept_read[slot] = 1'b0;
+      for (int port = 0; port < PORTS; port++) begin
+        if (request_valid[port] && request_table[port] == slot_table[slot] &&
+            request_row[port][13:8] == slot_ordinal[slot]) begin
+          kept_read[slot] = 1'b1;
+        end
+      end
+      next_slot_read[slot] = slot_load[slot] ? input_read : kept_read[slot];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_read <= '0;
+    end else begin
+      slot_read <= next_slot_read;
     end
   end
 
@@ -165,13 +252,13 @@ module mpa_translate
       lookup_block[port] = encode(lookup_match[port]);
     end
     for (int slot = 0; slot < 4; slot++) begin
-      slot_matched[slot] = |slot_match[slot];
+      slot_matched[slot] = |slot_found[slot];
       slot_block[slot] = encode(slot_match[slot]);
     end
   end
 
-  // Gather the blocks read by lower ports and by every port.
-  // The one-hot vectors keep the block encoders out of the collision and arbitration paths.
+  // Gather the blocks read by lower ports.
+  // The one-hot vectors keep the block encoders out of the collision path.
   always_comb begin
     read_blocks = '0;
     for (int port = 0; port < PORTS; port++) begin
@@ -197,11 +284,9 @@ module mpa_translate
   // Hold back writes to a block read at TX or behind an older write to it
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
-      slot_read[slot] = |(slot_match[slot] & read_blocks);
       slot_behind[slot] = 1'b0;
       for (int other = 0; other < 4; other++) begin
-        if (slot_valid[other] && slot_older[other][slot] && slot_table[other] == slot_table[slot] &&
-            slot_ordinal[other] == slot_ordinal[slot]) begin
+        if (slot_valid[other] && slot_older[other][slot] && slot_same[other][slot]) begin
           slot_behind[slot] = 1'b1;
         end
       end
@@ -277,9 +362,9 @@ module mpa_translate
     end
   end
 
-  // Load the fields of served lookups.
-  // The gate opens on the TM valid, because the served flag comes through the match vectors, too
-  // late for its enable.
+  // Load the fields of every valid lookup.
+  // A lookup that is not served leaves no slice valid and no record, so its fields are never read,
+  // and the served flag, which comes through the match vectors, stays out of the fields' loads.
   for (genvar port = 0; port < PORTS; port++) begin : g_tx
     logic tx_clk;
 
@@ -291,11 +376,9 @@ module mpa_translate
     );
 
     always_ff @(posedge tx_clk) begin
-      if (served[port]) begin
-        tx_block[port] <= lookup_block[port];
-        tx_row[port] <= lookup_row[port];
-        tx_key[port] <= lookup_key[port];
-      end
+      tx_block[port] <= lookup_block[port];
+      tx_row[port] <= lookup_row[port];
+      tx_key[port] <= lookup_key[port];
     end
   end
 

@@ -2,6 +2,9 @@
 
 module mpa_write_path
   import mpa_pkg::*;
+#(
+  parameter int PAIRS = NUM_SLICES / 2
+)
 (
   input  logic clk,
   input  logic reset,
@@ -23,11 +26,19 @@ module mpa_write_path
   // verilator lint_off MULTIDRIVEN
   output logic [3:0][TABLE_BITS-1:0]   slot_table,
   output logic [3:0][ORDINAL_BITS-1:0] slot_ordinal,
+  output logic [PAIRS-1:0][3:0][TABLE_BITS-1:0]   pair_slot_table,
+  output logic [PAIRS-1:0][3:0][ORDINAL_BITS-1:0] pair_slot_ordinal,
   // verilator lint_on MULTIDRIVEN
   output logic [3:0][3:0]              slot_older,
+  output logic [3:0][3:0]              slot_same,
   output logic [3:0]                   slot_load,
   output logic [TABLE_BITS-1:0]        input_table,
   output logic [ORDINAL_BITS-1:0]      input_ordinal,
+
+  // Copies for each pair's block compares
+  output logic [PAIRS-1:0][3:0]                   pair_slot_load,
+  output logic [PAIRS-1:0][TABLE_BITS-1:0]        pair_input_table,
+  output logic [PAIRS-1:0][ORDINAL_BITS-1:0]      pair_input_ordinal,
   input  logic [3:0]                   slot_issue,
   input  logic [3:0]                   slot_drop,
   input  logic [BLOCK_BITS-1:0]        issue_block,
@@ -51,6 +62,8 @@ module mpa_write_path
   logic [1:0]                     input_inject;
   logic [13:0]                    input_position;
   logic                           input_valid;
+  logic [PAIRS-1:0]               pair_input_valid;
+  logic [PAIRS-1:0][3:0]          pair_slot_valid;
   logic                           accept;
   logic                           buffer_ready;
   logic [2:0]                     departures;
@@ -80,11 +93,14 @@ module mpa_write_path
     end
   end
 
+  // Open the input gate on write_valid alone.
+  // The registers are read only at the edge after a write is accepted, so a load without
+  // acceptance is harmless, and the gate's enable, due early, does not wait for ready.
   logic input_clk;
 
   mpa_clock_gate u_input_clock_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (write_valid),
     .test_enable (scan_en),
     .gated_clk   (input_clk)
   );
@@ -96,6 +112,14 @@ module mpa_write_path
     input_action <= write_action;
     input_inject <= write_inject;
     input_position <= inject_position;
+  end
+
+  // Copy the table and ordinal for each pair's block compares
+  always_ff @(posedge input_clk) begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      pair_input_table[pair] <= write_table;
+      pair_input_ordinal[pair] <= write_row[13:8];
+    end
   end
 
   // Count accepted writes not yet issued or dropped
@@ -148,15 +172,19 @@ module mpa_write_path
 
   // Move the registered write into the lowest free slot.
   // A free slot always exists because occupancy never exceeds four.
-  always_comb begin
-    slot_load = '0;
+  function automatic logic [3:0] lowest_free(logic [3:0] valid, logic load);
+    logic [3:0] select;
+    select = '0;
     for (int slot = 3; slot >= 0; slot--) begin
-      if (!slot_valid[slot]) begin
-        slot_load = '0;
-        slot_load[slot] = input_valid;
+      if (!valid[slot]) begin
+        select = '0;
+        select[slot] = load;
       end
     end
-  end
+    return select;
+  endfunction
+
+  assign slot_load = lowest_free(slot_valid, input_valid);
 
   // Update slot valids
   always_ff @(posedge clk) begin
@@ -168,6 +196,32 @@ module mpa_write_path
       end else if (slot_issue[slot] || slot_drop[slot]) begin
         slot_valid[slot] <= 1'b0;
       end
+    end
+  end
+
+  // Copy the input valid and the slot valids for each pair's load selects
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      if (reset) begin
+        pair_input_valid[pair] <= 1'b0;
+      end else begin
+        pair_input_valid[pair] <= accept;
+      end
+      for (int slot = 0; slot < 4; slot++) begin
+        if (reset) begin
+          pair_slot_valid[pair][slot] <= 1'b0;
+        end else if (slot_load[slot]) begin
+          pair_slot_valid[pair][slot] <= 1'b1;
+        end else if (slot_issue[slot] || slot_drop[slot]) begin
+          pair_slot_valid[pair][slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int pair = 0; pair < PAIRS; pair++) begin
+      pair_slot_load[pair] = lowest_free(pair_slot_valid[pair], pair_input_valid[pair]);
     end
   end
 
@@ -187,6 +241,13 @@ module mpa_write_path
       slot_ordinal[slot] <= input_ordinal;
       slot_row[slot] <= input_row[7:0];
       slot_data[slot] <= encoded_row ^ flip_mask;
+    end
+
+    always_ff @(posedge slot_clk) begin
+      for (int pair = 0; pair < PAIRS; pair++) begin
+        pair_slot_table[pair][slot] <= pair_input_table[pair];
+        pair_slot_ordinal[pair][slot] <= pair_input_ordinal[pair];
+      end
     end
   end
 
@@ -208,6 +269,21 @@ module mpa_write_path
         end else if (slot_load[slot] && other != slot) begin
           slot_older[other][slot] <= 1'b1;
           slot_older[slot][other] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Note which slots hold the same table and ordinal, as a write enters.
+  // The lane then orders writes to one block from registers, not from compares of the slots.
+  always_ff @(posedge age_clk) begin
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int other = 0; other < 4; other++) begin
+        if (reset) begin
+          slot_same[other][slot] <= 1'b0;
+        end else if (slot_load[slot] && other != slot) begin
+          slot_same[other][slot] <= input_table == slot_table[other] && input_ordinal == slot_ordinal[other];
+          slot_same[slot][other] <= input_table == slot_table[other] && input_ordinal == slot_ordinal[other];
         end
       end
     end

@@ -147,6 +147,15 @@ did not produce the figure.
      - --
      - --
      - --
+   * - `rtl-setup-copies`_
+     - mpa_pool
+     - synthesis (RTL changed after the freeze)
+     - -88.9
+     - -42,679
+     - --
+     - --
+     - --
+     - --
 
 .. _slice-first-placement: slice-first-placement.rst
 .. _slice-trial-route: slice-trial-route.rst
@@ -161,5 +170,6 @@ did not produce the figure.
 .. _power-checks: power-checks.rst
 .. _coverage: coverage.rst
 .. _rtl-freeze: rtl-freeze.rst
+.. _rtl-setup-copies: rtl-setup-copies.rst
 .. _pool-first-signoff: pool-first-signoff.rst
 .. _pool-second-route: pool-second-route.rst

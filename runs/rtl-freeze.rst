@@ -25,3 +25,19 @@ At the freeze every bench run passes at both levels, on the RTL and on the route
 and branches are fully covered with five exclusions (Bench coverage and mutants), and both levels'
 routed netlists are proven equal to the RTL (``make equiv``). The top's setup miss at SS is a
 matter of its clock tree and hold repair (Pool first route), which needs no RTL change.
+
+Changes after the freeze
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Record
+     - Change
+     - Reason
+   * - RTL setup copies
+     - Lane wait decided at TM, table and ordinal copied by pair, descriptor writes decoded per
+       entry, input gate on ``write_valid``, TX fields on every valid lookup
+     - Setup at SS on the routed top at -97 ps over 915 endpoints, worst from
+       ``u_translate.lookup_valid`` to ``u_write_path.lane_data`` (Pool second route)

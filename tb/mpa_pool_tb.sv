@@ -1448,7 +1448,24 @@ module mpa_pool_tb;
 
     // Append to every table until the pool is full
     distinct_tables(TABLES, tables);
-    append_all(tables);
+    begin
+      int early [$];
+      int late [$];
+      int released;
+
+      // Release a table when the next block to issue is the second-to-last fresh one, and check
+      // that the release left that block as reset put it
+      early = tables[0:BLOCKS-3];
+      late = tables[BLOCKS-2:$];
+      append_all(early);
+      released = early[0] != 0 ? early[0] : early[1];
+      release_table(released, block);
+      wait_engine_idle();
+      check_block_register(BLOCKS - 2);
+      check_block_register(block);
+      append(released, block);
+      append_all(late);
+    end
     expect_register(REG_FREE_COUNT, 32'hFFFF_FFFF, 32'd0, "FREE_COUNT");
     command(1'b0, tables[0], result, block);
     if (result != 1)
