@@ -11,7 +11,6 @@ did not produce the figure.
 .. list-table::
    :header-rows: 1
    :widths: 20 12 12 10 10 10 10 8 10
-
    * - Run
      - Level
      - Stage reached
@@ -168,6 +167,11 @@ did not produce the figure.
    * - `pool-equivalence`_
      - mpa_pool
      - routed netlist proven equal to the RTL
+   * - `rtl-setup-copies`_
+     - mpa_pool
+     - synthesis (RTL changed after the freeze)
+     - -88.9
+     - -42,679
      - --
      - --
      - --
@@ -198,6 +202,7 @@ did not produce the figure.
 .. _power-hot-slice: power-hot-slice.rst
 .. _coverage: coverage.rst
 .. _rtl-freeze: rtl-freeze.rst
+.. _rtl-setup-copies: rtl-setup-copies.rst
 .. _pool-first-signoff: pool-first-signoff.rst
 .. _pool-second-route: pool-second-route.rst
 .. _pool-equivalence: pool-equivalence.rst
