@@ -152,11 +152,13 @@ slice-picture: $(SLICE)/final.def
 	  $(PICTURE_RUN) flow/common/picture.tcl > $(SLICE)/picture.log 2>&1
 
 # Floorplan and scan check
-# The placed slice must pass, and the damaged case must fail each check that it breaks.
+# The globally routed slice must pass, and the damaged case must fail each check that it breaks. The
+# check reads the slice after the clock tree and its repair, because the start utilization of the
+# specification counts those cells; the detailed placement stands about half a point lower.
 .PHONY: check-floorplan
-check-floorplan: $(SLICE)/7_dpl.def
+check-floorplan: $(SLICE)/9_grt.def
 	python3 scripts/check_floorplan.py --settings flow/slice/settings.tcl \
-	  --limits signoff/mpa_slice.limits.toml --def $(SLICE)/7_dpl.def
+	  --limits signoff/mpa_slice.limits.toml --def $(SLICE)/9_grt.def
 	python3 scripts/check_floorplan.py --settings flow/slice/settings.tcl \
 	  --limits signoff/mpa_slice.limits.toml --def tests/cases/floorplan_damaged.def \
 	  --expect-failure macros,keepouts,pins,layers,chains

@@ -108,7 +108,7 @@ skew across both levels is held to 120 ps (make clock-skew).
 Supply
 ======
 
-The slice's supply pins are its M5 straps, 0.12 um wide, in pairs every 5.4 um. The top lands on
+The slice's supply pins are its M5 straps, 0.216 um wide, in pairs every 4.944 um. The top lands on
 them through M6 straps every 10.8 um, and the slice's own drop analysis is fed at exactly those
 landing points (``signoff/mpa_slice.landing.toml``, written by ``make feed-points`` from the top's
 grid stage). ``make check-feed`` fails when the top's grid has moved away from them. The top is

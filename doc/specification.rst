@@ -806,9 +806,12 @@ The macro ``fakeram_256x64`` is 16.72 by 42 um with all its pins on one 42 um ed
      - Size
      - Derivation
    * - Block
-     - 47.52 by 42 um
-     - Two macros with their pin edges facing across a 14.08 um channel that holds the block lane and
-       about five hold buffers per macro input (2 x 16.72 + 14.08). The western macro is mirrored.
+     - 44.496 by 42 um
+     - Two macros with their pin edges facing across an 11.056 um channel that holds the lane's read
+       registers and about five hold buffers per macro input (2 x 16.72 + 11.056). The western
+       macro is mirrored. Every wire into the channel comes down from the band on M3 and M5, so
+       the channel's width sets its vertical tracks. Channels of 8.896 um overfilled them at global
+       route.
    * - Band between rows
      - 36.96 um
      - The macros block M1 to M4, so every horizontal wire east of the port region runs in the
@@ -817,9 +820,16 @@ The macro ``fakeram_256x64`` is 16.72 by 42 um with all its pins on one 42 um ed
        24 um, sized on the wire count alone, overfilled 15% of the die at global route and did not
        route. At 36.96 um (the north macros on the M4 tracks at 78.96 um) the slice routes with no
        violation (Slice congestion study and Slice first route in runs/).
+   * - Port region
+     - 16.848 um
+     - The width that remains at the spine edge (194.832 - 4 x 44.496). It holds the port registers,
+       the key delay, the result select and the entry gate, and lets the 692 pins fan in to the
+       band.
    * - Slice width
-     - 230.256 um
-     - A port region of 40.176 um at the spine edge plus four blocks (40.176 + 4 x 47.52).
+     - 194.832 um
+     - The port region plus four blocks (16.848 + 4 x 44.496), 451 sites. With the height this gives
+       23,566.9 um\ :sup:`2`, where the 16 macros (11,235.84 um\ :sup:`2`) and 3,401.75 um\ :sup:`2` of
+       standard cells stand at 62%.
    * - Slice height
      - 120.96 um
      - Two macro rows and the band (2 x 42 + 36.96), 448 rows.
@@ -840,9 +850,6 @@ The macro ``fakeram_256x64`` is 16.72 by 42 um with all its pins on one 42 um ed
      - 504.576 by 548.64 um
      - Two slices and the spine (2 x 230.256 + 44.064) by the band, four slices and three channels
        (32.4 + 4 x 120.96 + 3 x 10.8). The aspect is 1.087, within 0.9 to 1.1.
-
-The slice's size is set by its 16 macros, and its logic is smaller than planned (section Size), so
-it starts at 52% utilization (cells, taps and macros over the die) rather than the planned 62%.
 
 The spine runs south to north through the centre. Pair j (0 in the south to 3 in the north)
 holds ``u_slice(2j)`` on the west and ``u_slice(2j+1)`` on the east. The west slices are mirrored

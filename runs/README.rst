@@ -84,6 +84,15 @@ did not produce the figure.
      - 1.2%
      - 0
      - 3,402
+   * - `slice-62-floorplan`_
+     - mpa_slice
+     - GDS at 62%, sign-off fails only its record
+     - +38.0
+     - 0
+     - +12.7
+     - 10.6%
+     - 0
+     - 3,421
    * - `pool-first-route`_
      - mpa_pool
      - GDS, sign-off OPEN on setup (`pool-first-signoff`_)
@@ -155,6 +164,7 @@ did not produce the figure.
 .. _message-model-blocked: message-model-blocked.rst
 .. _first-mutants: first-mutants.rst
 .. _slice-first-route: slice-first-route.rst
+.. _slice-62-floorplan: slice-62-floorplan.rst
 .. _pool-first-route: pool-first-route.rst
 .. _flat-timing: flat-timing.rst
 .. _reset-and-scan-sims: reset-and-scan-sims.rst

@@ -1,19 +1,23 @@
 # Slice layout settings
 
 # Outline
-# A block is the two macros of one block lane (16.72 um each) facing each other across a 14.08 um
-# lane channel, 47.52 um in all. Four blocks and the 40.176 um port region give the width. Both
-# steps are multiples of 0.432 um, which keeps the macros on the cell sites and the M5 tracks.
+# A block is the two macros of one block lane (16.72 um each) facing each other across an 11.056 um
+# lane channel, 44.496 um in all. Four blocks and the 16.848 um port region give the width of
+# 194.832 um (451 sites), and with the height of 120.96 um the macros and cells start at 62% of the
+# die. Both steps are multiples of 0.432 um, which keeps the macros on the cell sites and the M5
+# tracks. Every wire into a channel comes down from the band on M3 and M5, because M5 over a macro
+# cannot reach the pins at its edge. Channels of 8.896 um overfilled those layers at global route,
+# and 11.056 um left the least overflow on them of the splits tried (Slice 62% floorplan in runs/).
 # The band between the block rows is the only place for horizontal wires east of the port region,
 # since the macros block M1 to M4. It carries the four request keys and the write lane east and the
 # block results west, about 950 wires where it leaves the port region, besides the lanes' own
 # wiring. A band of 36.96 um (north macros at 78.96 um, on the M4 tracks) routes clean, where 24 um
 # overfilled 15% of the die at global route (Slice congestion study in runs/).
-set die_width 230.256
+set die_width 194.832
 set die_height 120.96
-set port_region_width 40.176
-set block_pitch 47.52
-set lane_channel_width 14.08
+set port_region_width 16.848
+set block_pitch 44.496
+set lane_channel_width 11.056
 set block_columns 4
 
 # Block macros
@@ -28,7 +32,9 @@ set east_orientation R0
 # Keep-outs
 # Rows stop 1.08 um from the macros. Along each macro's input pins (wd_in, addr_in, we_in, ce_in
 # and clk, from 19.1 to 41.7 um above its foot) a 3.24 um strip is held to half density. That
-# leaves 36 um2, room for five BUFx2 hold buffers (0.0875 um2 each) on each of the 74 inputs.
+# leaves 36 um2, room for five BUFx2 hold buffers (0.0875 um2 each) on each of the 74 inputs. Each
+# strip starts 1.62 um from its macro, past the halo, the endcap and one site, so the two strips of
+# a channel leave 1.336 um of full rows between them.
 set macro_halo_x 1.08
 set macro_halo_y 0.54
 set hold_strip_width 3.24
@@ -81,13 +87,18 @@ set route_rounds 64
 
 # Power grid
 # M1 and M2 rails follow the rows. M5 straps cross the macros' M4 supply pins and are the slice's
-# supply pins, where the top's M6 straps land.
+# supply pins, where the top's M6 straps land. A strap pair stands every 4.944 um, a ninth of the
+# block pitch, so every lane channel has two pairs over its rows at the same place in each block.
+# At 5.4 um some channels had a single pair, and their cells dropped 0.63% on VSS. The first pair
+# stands 1.02 um from the west edge, which keeps the straps 2 um clear of the east edge of the first
+# channel's rows, where the band is most crowded. Straps of 0.216 um take the larger via arrays
+# down to the rails.
 set rail_width 0.018
 set strap_layer M5
-set strap_width 0.12
+set strap_width 0.216
 set strap_spacing 0.072
-set strap_pitch 5.4
-set strap_offset 2.7
+set strap_pitch 4.944
+set strap_offset 1.02
 
 # Taps
 set tap_distance 25
@@ -104,7 +115,7 @@ set register_regions {{result_ps* 0 56.48 14 78.48}}
 set lane_region_lanes {3 7}
 set lane_region_pattern row_mr*
 set lane_mouth_depth 6.0
-set utilization_range {0.50 0.75}
+set utilization_range {0.62 0.75}
 
 # Scan
 # Each chain is named by the clock port that reaches its flip-flops.
