@@ -154,28 +154,13 @@ if {$detach_macro_clock_pins} {
 }
 puts "Detached [llength $detached] clock pins"
 
-# Gather the clock's sinks under taps, where the level asks for it
-# The tree is then built from the clock pin to the taps and below each tap on its own, so that
-# registers that talk to each other share the path down to their tap.
-set tree_nets {}
-if {[info exists clock_taps] && [llength $clock_taps]} {
-  source flow/common/clock_taps.tcl
-}
-
 # Build the tree
 # Clock wires are priced at M5, which the tree's upper levels take.
 set_wire_rc -clock -layer $clock_wire_layer
-set tree_options {}
-if {[llength $tree_nets]} {
-  set tree_options [list -clk_nets $tree_nets]
-}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -max_sink_slew $clock_sink_slew -max_skew $clock_max_skew {*}$tree_options
+  -max_sink_slew $clock_sink_slew -max_skew $clock_max_skew
 run_hook 8_cts
-if {[llength $tree_nets]} {
-  balance_clock_taps
-}
 
 # Hang the detached pins on their nets again
 foreach entry $detached {

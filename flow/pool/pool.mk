@@ -39,7 +39,7 @@ $(eval $(call layout_stage,mpa_pool,7_dpl,flow/common/7_dpl.tcl,$(POOL)/6_stitch
 $(POOL)/landing_points.json $(POOL)/landing_points.toml: $(POOL)/3_pdn.odb ;
 $(POOL)/6_stitch.chains.txt: $(POOL)/6_stitch.odb ;
 
-$(eval $(call layout_stage,mpa_pool,8_cts,flow/common/8_cts.tcl,$(POOL)/7_dpl.odb,flow/common/clock_taps.tcl))
+$(eval $(call layout_stage,mpa_pool,8_cts,flow/common/8_cts.tcl,$(POOL)/7_dpl.odb))
 $(eval $(call layout_stage,mpa_pool,9_grt,flow/common/9_grt.tcl,$(POOL)/8_cts.odb))
 $(eval $(call layout_stage,mpa_pool,10_drt,flow/common/10_drt.tcl,$(POOL)/9_grt.odb))
 mpa_pool_GDS_IN := $(SLICE)/final.gds

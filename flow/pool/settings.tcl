@@ -74,34 +74,6 @@ set clock_cluster_diameter 30
 set clock_sink_slew 60
 set clock_max_skew 25
 
-# The clock runs from its pin up a trunk of buffers in the spine to taps: one for each pair's
-# station, one for each pair's two slices, and one for the rest of the top's logic. The result
-# chain's registers join the station beside them. Each tap's tree is built on its own and the
-# taps are then delayed to the latest, so that registers of one group share their clock path
-# down to the tap.
-set clock_tap_port clk
-set clock_tap_other_ports {cfg_clk}
-set clock_tap_cell BUFx12_ASAP7_75t_R
-set clock_taps {
-  slices0 {u_slice0 u_slice1}
-  slices1 {u_slice2 u_slice3}
-  slices2 {upper_pairs.u_slice4 upper_pairs.u_slice5}
-  slices3 {upper_pairs.u_slice6 upper_pairs.u_slice7}
-  pair0 g_station?0?.*
-  pair1 g_station?1?.*
-  pair2 g_station?2?.*
-  pair3 g_station?3?.*
-}
-set clock_tap_positional_groups {pair0 pair1 pair2 pair3}
-set clock_trunk_start 20.0
-set clock_trunk_step 90.0
-set clock_tap_by_position {u_result_merge.*}
-set clock_tap_default core
-# A delay cell in the chain adds about 34 ps, so a tap within half of that is left as it is.
-set clock_tap_delay_cell BUFx4_ASAP7_75t_R
-set clock_tap_tolerance 17
-set clock_tap_max_cells 16
-
 # A register clock gate is split into copies, each for at most a cluster's worth of registers
 # within a cluster's diameter, so that no deep tree hangs behind a gate.
 set clock_gate_pattern ICG*
