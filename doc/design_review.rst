@@ -239,3 +239,55 @@ Findings of the protocol models
        blocks. With the hold at 0 or 1 it fails at 1.2 ns. At 740 ps the core accepts the first
        request before the ``cfg_clk`` side withdraws it, so the double does not arise there. Holds
        of 8 and 14 were not simulated.
+
+Review of the 62% floorplan
+===========================
+
+The outline goals took the slice to 194.832 by 120.96 um (port region 16.848 um, lane channels
+11.056 um) and the top to 479.52 by 527.04 um with all of its logic in an 89.856 um spine. The
+specification with that change was reviewed in the same way, with the ASAP7 platform's layer
+pitches and cell sizes. The cases that held are not listed: the port region's vertical tracks
+(about 760 against at most 310 turning wires), the cut from the port region into the band (about
+1,190 usable tracks for about 950 wires), the hold-buffer room along the macro inputs (88% of the
+strips), the spine's tracks for the request bundle (15 to 20% of M5 and M7) and the outline's
+arithmetic and aspect (1.099).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 14 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - F1
+     - The result chain was said to run north on M6 and M7, but M6 is a horizontal layer in the
+       ASAP7 technology, so the 470 um run has M7 alone. A model of the chain with three station
+       multiplexers and a buffer every 70 um arrives at 621 ps at SS, and with the 5% derates on
+       about 670 ps of clock that is not shared, the slack is about +6 ps. If each station's
+       multiplexer stands in the spine while the chain runs over the slices, the detours make the
+       path about 805 um and the slack about -160 ps.
+     - Serious
+     - The specification says M7. The chain is not changed: the layout's own timing decides it.
+     - Sign-off slack at SS on the routed top (Pool spine floorplan)
+     - Open until the top's sign-off run. In the slack check of the kept trial no endpoint of the
+       result chain was among the 7 that missed.
+   * - F2
+     - The band carries about 950 through-wires on about 1,190 usable horizontal tracks, and the
+       narrower channels move about 1,000 um\ :sup:`2` of lane logic into the band, which leaves
+       about 240 tracks for the lanes' own wiring.
+     - Moderate
+     - Judge the floorplan at global route and by a trial detailed route before timing.
+     - Slice 62% floorplan: 8.3% of the die over capacity, peak 136% at the first channel's mouth
+     - Closed. The slice routes with no router violation.
+   * - F3
+     - The specification gave the spine "some 52,000 um\ :sup:`2` of rows", more than the whole
+       spine (47,358 um\ :sup:`2`), and the BUFx2 area as 0.0875 um\ :sup:`2` where the library
+       gives 0.0729 um\ :sup:`2`.
+     - Minor
+     - The figure counts the southern strip beside the spine too, which the specification now
+       says. The hold strips' sizing keeps the larger area, which leaves margin.
+     - ``make check-floorplan-pool`` (51,566 um\ :sup:`2` of rows beside the slices)
+     - Closed

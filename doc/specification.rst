@@ -726,23 +726,16 @@ standard-cell power must stay within 15% of its full-load figure.
 Clock trees
 ===========
 
-``clk`` enters at mid-south and runs up the spine on a trunk of six buffers, 90 um apart. Nine taps
-hang on the trunk, each fed from the trunk buffer nearest below it: one for each pair's station,
-one for each pair's two slices and one for the rest of the top's logic (input registers,
-translation, descriptors, allocation, write path and register port). The result chain's registers
-join the station beside them. The tree builder builds a tree below each tap on its own, and delay
-cells on the taps' inputs then bring every tap's registers to within half a delay cell (17 ps) of
-the latest tap. Registers that talk to each other thus share their clock path down to their tap,
-and only the tree below it is counted twice by the derates. With the tree builder's own tree over
-the whole top, registers 43 um apart parted 620 ps before their pins, and such paths lost up to 123 ps
-to skew and derates.
-
-Each slice's timing view gives the insertion delay from its clock pin to its registers (392 ps at
-SS), so a slice's pin must be clocked that much ahead of the top's registers for the registers of
-both levels to be clocked together. The tap balancing counts a slice's registers at its pin plus
-that delay. Delay cells on a slice's clock pin then bring the slice's registers within 10 ps of the
-mean arrival of its pair's station registers, which launch its requests and take its results. The
-skew across both levels is held to 120 ps.
+``clk`` enters at mid-south. The top's tree carries it to the stations, the top's registers and the
+eight slice clock pins. Each slice's timing view gives the insertion delay from its clock pin to its
+registers (392 ps at SS), so a slice's pin must be clocked that much ahead of the top's registers
+for the registers of both levels to be clocked together. The tree builder balances the slice pins
+by that delay. Delay cells on a slice's clock pin then bring the slice's registers within 10 ps of
+the mean arrival of its pair's station registers, which launch its requests and take its results.
+The skew across both levels is held to 120 ps. A trunk up the spine with taps for each group of
+registers that talk to each other was tried and dropped, because its taps were balanced by chains
+of delay cells, whose balance against the wire-heavy trees below the taps sign-off's timer reads
+85 to 110 ps otherwise than the layout's (Pool spine floorplan in runs/).
 
 A gate of the top's RTL may clock registers that the placer spreads over 200 um of the spine. Before
 the tree is built, each such gate is copied, with the same clock, enable and test enable, so that
@@ -866,7 +859,8 @@ The macro ``fakeram_256x64`` is 16.72 by 42 um with all its pins on one 42 um ed
      - The aspect limit of 1.1 asks for a width of at least 479.13 um beside the height of 527.04
        um, and the east column starts on the 0.432 um step. The spine carries the 560-bit request
        bundle north on M5 and M7 and holds all of the top's own logic, which places at about
-       7,800 um\ :sup:`2` with scan, taps and repair in some 52,000 um\ :sup:`2` of rows (15%).
+       7,800 um\ :sup:`2` with scan, taps and repair. With the southern strip beside it, the spine
+       has some 51,600 um\ :sup:`2` of rows (15% used).
    * - Southern strip
      - 10.8 um
      - Five steps of 2.16 um below the southern pair, for the 716 south pins to fan in to the
@@ -893,7 +887,7 @@ stands beside each pair at the height of the slices' pins, and the result regist
 the north end. The placer spreads the logic at a density of 0.35, since at 0.55 it packed
 translation into 140 um of the spine, where global routing overfilled the horizontal layers (Pool
 spine floorplan in runs/). The request bundle runs north in the spine on M5 and M7. The result
-chain starts at the RM registers of pair 0 and runs north on M6 and M7 over the slices beside the
+chain starts at the RM registers of pair 0 and runs north on M7 over the slices beside the
 spine, 140 wires between stations, and is re-driven in each station. Its path from pair 0 to OUT is
 about 470 um long and has the whole cycle from RM to OUT. The top routes signals up to M7, and its
 grid runs on M8 and M9.

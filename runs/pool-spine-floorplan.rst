@@ -46,10 +46,22 @@ Trials
      - -102.8
      - -7.4
      - +0.8
-   * - Trunk of buffers up the spine, separate taps for the slices (kept)
+   * - Trunk of buffers up the spine, separate taps for the slices
      - -41.4
      - -1.3
      - +2.2
+   * - The same with the RTL changes, taps for the port registers, a trunk step of 45 um
+     - -42.1
+     - -7.0
+     - +13.9
+   * - Tree builder's own tree, port registers at their pins, RTL changes (kept)
+     - -54.9
+     - -1.1
+     - +15.0
+   * - The same, port registers left to the placer
+     - -71.4
+     - -4.8
+     - +1.5
 
 Spreading the logic
 -------------------
@@ -74,9 +86,9 @@ clock pin was reached after 435 ps.
 
 The taps gather the sinks by the data flow. Their first form left the trunk to the tree builder,
 which again climbed the spine and took 360 ps to reach the taps, and the slices' pins hung from
-their pair's tap through three levels. The kept form runs a trunk of six buffers straight up the
-spine, feeds each tap from the trunk buffer below it, and gives each pair's slices a tap of their
-own. The skew with derates of the translation to write path paths fell to -39 to -46 ps.
+their pair's tap through three levels. The second form ran a trunk of six buffers straight up the
+spine, fed each tap from the trunk buffer below it, and gave each pair's slices a tap of their
+own. The flow's timer then read the skew with derates of the translation to write path paths as -39 to -46 ps.
 
 Port registers
 --------------
@@ -93,14 +105,49 @@ Balancing the taps
 ------------------
 
 A delay cell adds about 34 ps. Balancing each round against the latest tap of that round let the
-taps overtake each other, and the tree grew to 1,218 ps. The kept balancing fixes the target before
-any cell is added and stops within half a cell of it.
+taps overtake each other, and the tree grew to 1,218 ps. The second balancing fixed the target before
+any cell was added and stopped within half a cell of it.
+
+Sign-off's reading
+------------------
+
+The sign-off command's slack check (``--only slack``) was run on routed trials, each on the cut
+slice abstract:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Trial
+     - Setup SS (ps), endpoints
+     - Hold (ps), corner
+     - Endpoints missing hold
+   * - Taps with their own trunk, port registers at their pins
+     - -149, 335
+     - -46, SS
+     - 294
+   * - Taps with the RTL changes, edge taps, 45 um trunk step
+     - -117, 436
+     - -51, SS
+     - 725
+   * - Tree builder's own tree, port registers at their pins, RTL changes
+     - -15, 7
+     - +10
+     - 0
+
+Sign-off did not agree with the flow's timer on the taps. In its hold report the port
+registers' tap was clocked some 110 ps after the register that it takes as the mean arrival,
+where the flow's timer put them within 25 ps of each other, on the same parasitics. The flow
+balanced the taps by chains of delay cells, which both timers read alike (30 to 34 ps a cell),
+against the trees below the taps, which are mostly wire and which sign-off reads about a third
+faster than the flow's timer does. The balance therefore holds only in the flow, and the taps were
+dropped for the tree builder's own tree, which both timers read alike. Keeping the port registers
+at their pins is worth 17 ps and 3.7 ns of TNS at global route.
 
 Open
 ----
 
-On the kept trial, 145 endpoints miss at global route: ``u_translate.tx_key`` to the farthest
-station (-36 ps, 403 um), the port inputs to the lookup and write gates and registers (-32 to
--3 ps), the write path's key compare (-30 ps) and the register bank's read (-26 ps). These are the
-classes that the RTL changes after freeze address. The trials ran on the old slice's timing views;
-the slice built at its new outline replaces them.
+The kept trial misses setup at SS by 15 ps on 7 endpoints, all from ``write_valid`` to the write
+lane's input gate copies. The layout's constraints now give that port 30 ps more setup. The trials
+ran on the old slice's timing views with its abstract cut to the new width; the slice built at its
+new outline replaces them.
