@@ -220,3 +220,14 @@ Not checked here: the top on the new abstract, whose landing points were taken f
 stage with the outline's aspect check set aside, since the top's own floorplan is not yet laid out
 for this slice. The copy of the landing points in the sign-off configuration must be written again
 by ``make feed-points`` once it is. The clustered macro drop on VSS stays above 0.5%.
+
+Clustered macro drop with bounded activity
+------------------------------------------
+
+The clustered-macro check propagated the bench's recorded activity through the lanes' syndrome
+and compare logic, whose XOR trees took the timer's rates to tens of transitions a cycle, as in
+the top's hot-slice check (Top drop with a hot slice). Holding every propagated rate to one
+transition a cycle (355 pins) takes the slice's cells from 11.3 to 6.6 mW at the busiest
+instance's load, and the worst drop to 0.268% on VDD and 0.279% on VSS, at a macro, against 0.5%
+(``make macro-drop`` on the layout of this record's floorplan with the 0.216 um straps every
+4.944 um).

@@ -28,6 +28,13 @@ lassign [annotate $table $busiest] found missing
 puts $results [list cells $busiest $busiest_watts $found [llength $missing]]
 puts "drop: cells at the recorded load of $busiest, $found pins annotated, [llength $missing] missing"
 
+# Hold the propagated rates to one transition a cycle
+# The lanes' syndrome and compare logic are deep XOR trees, through which the timer's propagated
+# rates reach tens of transitions a cycle, as in the top's hot-slice check.
+set limited [limit_activity]
+puts [format "drop: %d pins held to one transition a cycle, cells at %.3f mW" $limited \
+  [expr {[lindex [level_power] 0] * 1e3}]]
+
 # Group the macros by block lane
 set lanes [dict create]
 set lanes_of [dict create]
