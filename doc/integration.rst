@@ -62,7 +62,7 @@ has changed, so an unchanged view keeps its date.
    * - ``mpa_slice``
      - 230.256 by 120.96
      - 692, on M4, on the spine-facing west edge
-     - ``VDD`` and ``VSS`` on the M5 straps (0.12 um wide, in pairs every 5.4 um). M1 to M5 are
+     - ``VDD`` and ``VSS`` on the M5 straps (0.216 um wide, in pairs every 4.944 um). M1 to M5 are
        obstructed over the whole die.
 
 ``make check-abstract`` compares each LEF with its routed DEF: the size with the die, every signal
