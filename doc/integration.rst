@@ -55,7 +55,7 @@ has changed, so an unchanged view keeps its date.
      - Signal pins
      - Supply pins and obstructions
    * - ``mpa_pool``
-     - 504.576 by 548.64
+     - 479.52 by 527.04
      - 856, on M5, on the south and north edges
      - ``VDD`` and ``VSS`` on the M9 straps (46 and 47 straps, 1.6 um wide, 10.8 um apart for
        each rail). M1 to M9 are obstructed over the whole die.
@@ -80,7 +80,7 @@ The chip's own run is the first to use them.
 The pool's timing views leave out the path exceptions that name an end (the one-period bounds
 between ``clk`` and ``cfg_clk`` and their dropped hold checks), so on paths between the two clocks
 a view can be tighter than the pool. The slow view also carries the pool's open setup miss, and
-gives ``clk`` a minimum period of 853 ps against the 740 ps of the constraints (*estimate*,
+gives ``clk`` a minimum period of 766 ps against the 740 ps of the constraints (*estimate*,
 refresh with ``make pool-abstract``).
 
 Pin orders
@@ -211,75 +211,75 @@ from the final layout with ``make budget-figures`` (``build/mpa_pool/budgets/sum
    * - ``lookup*``
      - 3,200
      - 200
-     - 397
-     - 1,564
-     - 43.9
-     - 177
-     - 181
-     - 2
+     - 411
+     - 2,838
+     - 89.0
+     - 156
+     - 211
+     - 3
    * - ``write_*``
      - 1,120
      - 200
-     - 347
-     - 643
-     - 47.5
-     - 153
-     - 172
+     - 413
+     - 1,000
+     - 88.5
+     - 159
+     - 216
      - 3
    * - ``clock_enable``
      - 8
      - 150
-     - 267
+     - 245
      - 8
-     - 10.7
-     - 129
-     - 50
-     - 1
+     - 4.7
+     - 140
+     - 93
+     - 2
    * - ``reset``
      - 8
      - 200
-     - 274
-     - 7
-     - 49.8
-     - 126
-     - 95
+     - 275
+     - 6
+     - 88.0
+     - 118
+     - 135
      - 2
    * - ``result*``
      - 1,120
      - 300
-     - 435
-     - 147
-     - 175.3
+     - 423
+     - 162
+     - 273.3
      - --
-     - 336
+     - 377
      - 4, and 2 merge gates
    * - ``scan_in*``
      - 64
      - 100
-     - 237
-     - 57
-     - 26.6
-     - 147
-     - 209
-     - 6
+     - 283
+     - 55
+     - 20.4
+     - 140
+     - 235
+     - 7
 
-At FF every pin but eight scan inputs lies within its budget, with at most 176 ps outside a
-lookup pin, 156 ps outside a write pin and 221 ps outside a result pin. ``scan_en`` is held by case analysis in the functional mode and is
+At FF every pin but nine scan inputs lies within its budget, with at most 198 ps outside a
+lookup pin, 193 ps outside a write pin and 198 ps outside a result pin. ``scan_en`` is held by case analysis in the functional mode and is
 not timed.
 
-At SS the layout does not keep the slice's budgets on about half of its request pins. The station
-flops take up to 177 ps from clock to output where the derivation assumed 60, and a result crosses
-up to 175 um from a slice of pair 0 to its station's RM registers. The top still meets these paths,
-because it times them against the slice's view, which holds the slack that the slice has behind
-its pins, and flat timing across the slice boundary is met by 6.4 ps at SS (Pool second route).
-The slice's budgets are therefore the terms of its own sign-off, not a margin that the top keeps.
+At SS the layout does not keep the slice's budgets on most of its request pins. The station
+flops take up to 156 ps from clock to output where the derivation assumed 60, the request wires
+run up to 89 um from a station to the farther slice's pins, and a result crosses up to 273 um to
+its station's RM registers. The top still meets the slice boundary in its own run, because it
+times these paths against the slice's view, which holds the slack that the slice has behind its
+pins, but flat timing across the slice boundary misses by 13 ps at SS (signoff/pending). The slice's budgets are therefore the terms of its own sign-off, not a margin that the top keeps.
 Note that the sign-off command does not compare the budgets of the two levels. A change inside the
 slice that spends its input or output slack must be judged by flat timing (``make flat-timing``).
 
 Clock
 =====
 
-``clk`` enters on the south edge at x = 252.3 um on M5, and ``cfg_clk`` at x = 215.6 um (section
+``clk`` enters on the south edge at x = 239.8 um on M5, and ``cfg_clk`` at x = 203.5 um (section
 Pin orders). The pool's insertion delay is the delay from its clock pin to its registers, which the
 timing views give as an early and a late table by the pin's slew. The chip must clock each pool's
 ``clk`` pin that much ahead of the registers that exchange data with it.
@@ -293,24 +293,24 @@ timing views give as an early and a late table by the pin's slew. The chip must 
      - TT
      - FF
    * - ``mpa_pool`` ``clk``
-     - 721 to 826
-     - 515 to 597
-     - 393 to 467
+     - 680 to 769
+     - 478 to 553
+     - 362 to 432
    * - ``mpa_pool`` ``cfg_clk``
-     - 68 to 72
-     - 48 to 51
-     - 37 to 39
+     - 91 to 97
+     - 65 to 70
+     - 51 to 54
    * - ``mpa_slice`` ``clk``
-     - 334 to 392
-     - 234 to 277
-     - 176 to 214
+     - 291 to 362
+     - 198 to 255
+     - 147 to 198
 
 Refresh these with ``make budget-figures``, which reads them from the views. Inside the pool, the
 top's tree balances each slice's clock pin by the slice's insertion delay against its pair's station
 registers. The skew across both levels is held to 120 ps, and the flat clock spread over the
-40,417 registers of both levels is 83.1 ps at SS and 51.7 ps at FF (``make clock-skew``). Against the mean
-clock of its station's 746 registers, each slice's registers are clocked -5 to +42 ps apart at SS and
--3 to +26 ps at FF (*estimate*, ``make budget-figures``).
+40,910 registers of both levels is 67.2 ps at SS and 45.4 ps at FF (``make clock-skew``). Against
+the mean clock of its station's 746 registers, each slice's registers are clocked -8 to +30 ps
+apart at SS and -3 to +16 ps at FF (*estimate*, ``make budget-figures``).
 
 Resets
 ======
@@ -386,7 +386,7 @@ come on top of these.
 
 The pool is fed from its M9 straps. Its drop analysis takes the chip's bump sites at a 50 um pitch
 for each rail under 16 um pads, and places each rail's M9 straps so that one runs under every pad
-of that rail. This gives 176 ``VDD`` and 165 ``VSS`` feed points on the 504.6 by 548.6 um outline
+of that rail. This gives the feed points of ``signoff/mpa_pool.bumps.toml`` on the 479.52 by 527.04 um outline
 (``signoff/mpa_pool.bumps.toml``, written by ``make feed-points``). A chip that puts its bumps
 elsewhere must run the pool's drop again at its own sites.
 

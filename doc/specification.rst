@@ -728,7 +728,7 @@ Clock trees
 
 ``clk`` enters at mid-south. The top's tree carries it to the stations, the top's registers and the
 eight slice clock pins. Each slice's timing view gives the insertion delay from its clock pin to its
-registers (392 ps at SS), so a slice's pin must be clocked that much ahead of the top's registers
+registers (up to 362 ps at SS), so a slice's pin must be clocked that much ahead of the top's registers
 for the registers of both levels to be clocked together. The tree builder balances the slice pins
 by that delay. Delay cells on a slice's clock pin then bring the slice's registers within 10 ps of
 the mean arrival of its pair's station registers, which launch its requests and take its results.
@@ -781,17 +781,17 @@ include its 16 macros and 9 clock gates.
      - 2,632 um\ :sup:`2`
      - 34,000 cells
    * - ``mpa_pool``, own logic
-     - 39,488
+     - 38,340
      - 9,935
      - --
      - 30,000 cells
    * - Pool, eight slices
-     - 181,784
+     - 180,636
      - 40,983
      - --
      - about 300,000 cells
 
-The pool comes to about 182,000 cells against the planned 300,000. The top's own logic lost about
+The pool comes to about 181,000 cells against the planned 300,000. The top's own logic lost about
 4,000 cells when its enables became clock gates, since a gated register needs no multiplexer, and
 its area is not broken out by synthesis beside the slices' views. ``NUM_SLICES`` stays 8, because 8
 is the largest accepted value and comes nearest the plan. Four slices would give at most about
