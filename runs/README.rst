@@ -196,6 +196,15 @@ did not produce the figure.
      - 0
      - --
      - --
+   * - `pool-spine-floorplan`_ (routed)
+     - mpa_pool
+     - sign-off
+     - -21.2
+     - -1,005
+     - +12.7
+     - --
+     - 0
+     - --
 
 .. _slice-first-placement: slice-first-placement.rst
 .. _slice-trial-route: slice-trial-route.rst

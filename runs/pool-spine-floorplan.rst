@@ -144,10 +144,46 @@ faster than the flow's timer does. The balance therefore holds only in the flow,
 dropped for the tree builder's own tree, which both timers read alike. Keeping the port registers
 at their pins is worth 17 ps and 3.7 ns of TNS at global route.
 
+Routed top on the rebuilt slice
+-------------------------------
+
+The slice was then built at its new outline (Slice 62% floorplan) and signed off, and the top was
+built on its abstract with the kept trial's settings. The flow's routed repair at high effort, and
+with 20% of area allowed for each 1% of the period, was tried on a copy and left the final slack
+where it was (-35.8 and -32.1 ps in the flow's timer), so neither was kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Check
+     - Result on the routed top
+   * - Sign-off setup at SS (``signoff run --record``)
+     - -21.2 ps, 141 of 25,393 endpoints, TNS -1.0 ns, at ``u_translate.lookup_match`` from the
+       per-pair request copies (pending)
+   * - Sign-off hold
+     - +12.7 ps
+   * - Flat timing, func at SS (``make flat-timing``)
+     - -37.2 ps over 407 endpoints at the result ports, -13.4 ps across the slice boundary
+       (pending); hold +19.3 ps at SS and +13.1 ps at FF; shift met
+   * - Skew across both levels (``make clock-skew``)
+     - 67.2 ps at SS, 45.4 ps at FF
+   * - Router violations
+     - 0
+   * - Sign-off DRC
+     - 8,240 markers of M4.W.3 in the northern macro row of ``u_slice2``, at the two-cut vias of the
+       slice's 0.216 um M5 straps onto the macros' M4 supply pins (M4 96 nm tall, an even multiple
+       of 24 nm). The slice's own run sampled 52 of its 260 windows and passed; the top's sampled
+       509 of 2,544. Listed in ``signoff/pending``. The run ended SIGNOFF FAIL on it.
+   * - Sign-off, other checks
+     - 27 passed, among them levels, goals (die area), clocks, electrical, ir (1.01% VDD, 0.76%
+       VSS) and mutants (3 survivors, the same as at the freeze)
+
 Open
 ----
 
-The kept trial misses setup at SS by 15 ps on 7 endpoints, all from ``write_valid`` to the write
-lane's input gate copies. The layout's constraints now give that port 30 ps more setup. The trials
-ran on the old slice's timing views with its abstract cut to the new width; the slice built at its
-new outline replaces them.
+On the routed top the worst classes are the compares of translation fed by the per-pair request
+copies, the request bundle to the northern station (438 um), the register port's read and the
+allocation engine's predecessor update, each within 21 ps at sign-off. In the flow's timer the
+top read -252 ps at global route and -213 ps on its first extracted routes, against -55 ps at
+global route on the cut abstract, so the rebuilt slice's views are the next thing to read.
