@@ -91,11 +91,13 @@ set route_rounds 64
 # block pitch, so every lane channel has two pairs over its rows at the same place in each block.
 # At 5.4 um some channels had a single pair, and their cells dropped 0.63% on VSS. The first pair
 # stands 1.02 um from the west edge, which keeps the straps 2 um clear of the east edge of the first
-# channel's rows, where the band is most crowded. Straps of 0.216 um take the larger via arrays
-# down to the rails.
+# channel's rows, where the band is most crowded. The straps are 0.12 um wide: at 0.216 um the
+# kit's wide via rule joins them to the macros' supply pins with M4 shapes 96 nm tall, an even
+# multiple of M4's minimum width, which the DRC deck forbids (rule M4.W.3); at 0.12 um the via
+# arrays keep M4 at 24 nm.
 set rail_width 0.018
 set strap_layer M5
-set strap_width 0.216
+set strap_width 0.12
 set strap_spacing 0.072
 set strap_pitch 4.944
 set strap_offset 1.02
