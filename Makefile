@@ -40,7 +40,7 @@ endef
 # Corners of the stages behind the clock tree
 # Hold is repaired from the tree on, so these stages read the slow and the fast views together,
 # and the stages after the tree read the constraints against it.
-ROUTED_STAGES := 8_cts 9_grt 10_drt 11_final
+ROUTED_STAGES := 8_cts 9_grt 10_drt 10_eco 11_final
 stage_corners = $(if $(filter $(1),$(ROUTED_STAGES)),SS FF)
 stage_tree = $(if $(filter $(1),$(filter-out 8_cts,$(ROUTED_STAGES))),1,0)
 
@@ -63,21 +63,21 @@ $(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).odb ;
 endef
 
 # Final views and GDS of a level: $(1) design
-# The final stage writes the netlist, the constraints and the parasitics from the routed database,
+# A level names its last routed stage as $(1)_ROUTED. The final stage writes the netlist, the constraints and the parasitics from the routed database,
 # and the GDS merges the cells' and macros' layouts into the routed DEF. The DEF and the GDS have
 # content stamps like the stages, and the GDS is written without dates, so a routed database that
 # is rebuilt to the same bytes leaves both files as they are. The top's levels check asks for a new
 # sign-off run of the slice whenever the slice's GDS changes.
 define final_stage
-$(eval $(call layout_stage,$(1),11_final,flow/common/11_final.tcl,$(BUILD)/$(1)/10_drt.odb))
+$(eval $(call layout_stage,$(1),11_final,flow/common/11_final.tcl,$($(1)_ROUTED).odb))
 
 $(BUILD)/$(1)/11_final.v $(BUILD)/$(1)/11_final.spef $(BUILD)/$(1)/11_final.sdc: $(BUILD)/$(1)/11_final.odb ;
 
-$(BUILD)/$(1)/final_def.stamp: $(BUILD)/$(1)/10_drt.def FORCE
+$(BUILD)/$(1)/final_def.stamp: $($(1)_ROUTED).def FORCE
 	$$(call refresh_stamp,cp)
 
 $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/final_def.stamp
-	cp $(BUILD)/$(1)/10_drt.def $$@
+	cp $($(1)_ROUTED).def $$@
 
 $(BUILD)/$(1)/final_gds.stamp: $(BUILD)/$(1)/final.def flow/common/gds.sh scripts/gds_dates.py \
   $$($(1)_GDS_IN) FORCE
@@ -130,6 +130,7 @@ mpa_slice_FLOW_SDC := constraints/mpa_slice.flow.sdc
 mpa_slice_SDC := constraints/mpa_slice.func.sdc constraints/mpa_slice.shift.sdc $(mpa_slice_FLOW_SDC)
 mpa_slice_RTL := $(if $(wildcard $(mpa_slice_DESIGN_JSON)),$(call design_files,$(mpa_slice_DESIGN_JSON)),$(mpa_slice_DESIGN_JSON))
 SLICE := $(BUILD)/mpa_slice
+mpa_slice_ROUTED := $(SLICE)/10_drt
 
 $(eval $(call synthesis,mpa_slice))
 $(eval $(call layout_stage,mpa_slice,2_floorplan,flow/slice/2_floorplan.tcl,$(SLICE)/1_synth.v))
@@ -142,7 +143,7 @@ $(eval $(call layout_stage,mpa_slice,8_cts,flow/common/8_cts.tcl,$(SLICE)/7_dpl.
 $(eval $(call layout_stage,mpa_slice,9_grt,flow/common/9_grt.tcl,$(SLICE)/8_cts.odb))
 $(eval $(call layout_stage,mpa_slice,10_drt,flow/common/10_drt.tcl,$(SLICE)/9_grt.odb))
 $(eval $(call final_stage,mpa_slice))
-$(eval $(call abstract,mpa_slice,$(SLICE)/10_drt.odb))
+$(eval $(call abstract,mpa_slice,$(mpa_slice_ROUTED).odb))
 
 .PHONY: slice slice-synth slice-floorplan slice-pdn slice-scan slice-gpl slice-stitch slice-dpl
 .PHONY: slice-cts slice-grt slice-drt slice-final slice-abstract slice-early slice-picture

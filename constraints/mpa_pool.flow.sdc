@@ -16,12 +16,6 @@ set_max_delay 10000 -from [get_ports scan_en]
 # functional mode. scan_en itself stays free for the shift paths.
 set_case_analysis 0 [get_pins -quiet *clock_gate*/SE]
 
-# The clock gates that the lookup and write valids enable take their clock late, and sign-off reads
-# the hold of these enables about 14 ps tighter than this timer does (a 0.5 ps miss at a lookup
-# port's gate, flat at SS). Here the valids may come 15 ps before the clock, so that hold repair
-# leaves that much more on their paths.
-set_input_delay {*}$core -min -15 [get_ports {lookup*_valid write_valid}]
-
 # write_valid enables the write lane's input gate copies, and sign-off reads that enable arriving
 # later than this timer does, and it missed by 15 ps at SS on the spine floorplan. Here it is due 30 ps
 # earlier, so that repair leaves that much more on its paths.

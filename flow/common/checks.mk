@@ -40,13 +40,13 @@ $(foreach level,$(PLACED_LEVELS),$(eval $(call placed_checks,$(level))))
 # The same checks read the routed database with extracted wires, and every net must have a wire
 # and the router must have left no violation.
 define routed_checks
-$(BUILD)/$(1)/12_checks.txt: $(BUILD)/$(1)/10_drt.odb flow/common/8_checks.tcl $(FLOW_COMMON) \
+$(BUILD)/$(1)/12_checks.txt: $($(1)_ROUTED).odb flow/common/8_checks.tcl $(FLOW_COMMON) \
   $$($(1)_FLOW)/settings.tcl $$($(1)_SDC) FORCE
 	@echo "Checking the routed $(1)"
 	@mkdir -p $(BUILD)/$(1)/reports
 	@LEVEL_DIR=$$($(1)_FLOW) DESIGN=$(1) SDC_FILE=$$($(1)_FLOW_SDC) CORNER=SS CORNERS= CLOCK_TREE_BUILT=1 \
 	  MODE_SDC_FILES="$$(filter-out $$($(1)_FLOW_SDC),$$($(1)_SDC))" \
-	  STAGE_IN=$(BUILD)/$(1)/10_drt.odb STAGE_OUT=$(BUILD)/$(1)/12_checks REPORTS_DIR=$(BUILD)/$(1)/reports \
+	  STAGE_IN=$($(1)_ROUTED).odb STAGE_OUT=$(BUILD)/$(1)/12_checks REPORTS_DIR=$(BUILD)/$(1)/reports \
 	  $$(PNR_RUN) flow/common/8_checks.tcl > $(BUILD)/$(1)/12_checks.log 2>&1 \
 	  || { rm -f $$@; tail -n 20 $(BUILD)/$(1)/12_checks.log; exit 1; }
 

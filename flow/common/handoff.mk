@@ -97,13 +97,13 @@ BUDGET_CORNERS := SS FF
 BUDGET_THREADS := 2
 BUDGET_SUMMARY := python3 scripts/budget_figures.py --budgets signoff/mpa_slice.toml
 
-$(BUDGETS)/%.ports.tsv: $(POOL)/10_drt.odb $(POOL)/11_final.spef $(SLICE_ABSTRACT) $(SLICE_VIEWS)_TT.lib \
+$(BUDGETS)/%.ports.tsv: $(mpa_pool_ROUTED).odb $(POOL)/11_final.spef $(SLICE_ABSTRACT) $(SLICE_VIEWS)_TT.lib \
   $(SLICE_VIEWS)_FF.lib flow/pool/budgets.tcl $(FLOW_COMMON) constraints/mpa_pool.func.sdc
 	@echo "Measuring the slice budgets of mpa_pool at $*"
 	@mkdir -p $(BUDGETS)
 	@LEVEL_DIR=$(mpa_pool_FLOW) DESIGN=mpa_pool SDC_FILE=constraints/mpa_pool.func.sdc CORNER=$* CORNERS= \
 	  CLOCK_TREE_BUILT=1 SLICE_VIEWS=$(SLICE_VIEWS) SPEF_FILE=$(POOL)/11_final.spef \
-	  STAGE_IN=$(POOL)/10_drt.odb BUDGET_OUT=$(BUDGETS)/$* \
+	  STAGE_IN=$(mpa_pool_ROUTED).odb BUDGET_OUT=$(BUDGETS)/$* \
 	  $(PNR_RUN) flow/pool/budgets.tcl > $(BUDGETS)/$*.log 2>&1 \
 	  || { tail -n 20 $(BUDGETS)/$*.log; exit 1; }
 

@@ -10,8 +10,8 @@ POWER_THREADS := 4
 # Databases and views
 # The checks read whatever database these name and never rebuild it, so a check on a missing
 # database fails at once.
-POWER_SLICE_DB ?= $(SLICE)/10_drt.odb
-POWER_POOL_DB ?= $(POOL)/10_drt.odb
+POWER_SLICE_DB ?= $(mpa_slice_ROUTED).odb
+POWER_POOL_DB ?= $(mpa_pool_ROUTED).odb
 POWER_SLICE_VIEWS ?= $(SLICE_VIEWS)
 POWER_LANDING ?= $(POOL)/landing_points.json
 

@@ -113,9 +113,44 @@ proc flops_reached {net direction} {
   return [lsort -unique $flops]
 }
 
+# List the flip-flops behind the clock gates that an input enables
+proc gated_flops {net} {
+  set flops {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match BUF* $master_name] || [string match INV* $master_name]} {
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend pending [$other getNet]
+          }
+        }
+        continue
+      }
+      if {![string match $::clock_gate_pattern $master_name]} continue
+      if {[[$iterm getMTerm] getName] ne $::clock_gate_enable_pin} continue
+      set clock [[$inst findITerm $::clock_gate_output_pin] getNet]
+      if {$clock eq "NULL"} continue
+      foreach sink [$clock getITerms] {
+        if {[[$sink getMTerm] getName] eq "CLK" && [$sink isInputSignal]} {
+          lappend flops [$sink getInst]
+        }
+      }
+    }
+  }
+  return $flops
+}
+
 set die_height [[$block getDieArea] yMax]
 set port_inset [ord::microns_to_dbu $port_register_inset]
 set port_registers 0
+set gated_registers 0
+set gated {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
@@ -129,8 +164,26 @@ foreach bterm [$block getBTerms] {
     lappend moved $inst
     incr port_registers
   }
+  if {$direction eq "in"} {
+    foreach inst [gated_flops $net] {
+      lappend gated [list $inst [expr {$pin_x - [[$inst getMaster] getWidth] / 2}] $y]
+    }
+  }
 }
-puts "Moved $port_registers port registers beside their pins"
+
+# Move the other flip-flops behind a gate that an input enables beside that input's pin
+# The gate's copies stand with their flip-flops, and the enable comes straight from the port, so a
+# copy far from the pin misses its enable's setup (input_position, loaded from the register bank on
+# each accepted write).
+foreach entry $gated {
+  lassign $entry inst x y
+  if {[lsearch -exact $moved $inst] >= 0} continue
+  $inst setLocation $x $y
+  lappend moved $inst
+  incr port_registers
+  incr gated_registers
+}
+puts "Moved $port_registers port registers beside their pins, $gated_registers of them behind a gate"
 
 # Settle the other cells around them
 detailed_placement

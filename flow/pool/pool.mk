@@ -18,7 +18,7 @@ mpa_pool_RTL := $(filter-out $(SLICE_ONLY_RTL),$(if $(wildcard $(mpa_pool_DESIGN
 $(POOL)/1_synth.stamp: $(SLICE_VIEWS)_SS.lib
 $(POOL)/1_synth.v: export SYNTH_BLOCK_LIBS := $(SLICE_VIEWS)_SS.lib
 
-POOL_STAGES := 2_floorplan 3_pdn 4_scan 5_gpl 6_stitch 7_dpl 8_cts 9_grt 10_drt 11_final
+POOL_STAGES := 2_floorplan 3_pdn 4_scan 5_gpl 6_stitch 7_dpl 8_cts 9_grt 10_drt 10_eco 11_final
 $(foreach stage,$(POOL_STAGES),$(POOL)/$(stage).stamp): $(SLICE_ABSTRACT) $(SLICE_VIEWS)_FF.lib
 $(foreach stage,$(POOL_STAGES),$(POOL)/$(stage).odb): export SLICE_VIEWS := $(SLICE_VIEWS)
 $(POOL)/6_stitch.stamp: $(SLICE_CHAINS)
@@ -42,6 +42,17 @@ $(POOL)/6_stitch.chains.txt: $(POOL)/6_stitch.odb ;
 $(eval $(call layout_stage,mpa_pool,8_cts,flow/common/8_cts.tcl,$(POOL)/7_dpl.odb))
 $(eval $(call layout_stage,mpa_pool,9_grt,flow/common/9_grt.tcl,$(POOL)/8_cts.odb))
 $(eval $(call layout_stage,mpa_pool,10_drt,flow/common/10_drt.tcl,$(POOL)/9_grt.odb))
+
+# Routed ECO
+# On the extracted wires, hold buffers come out of the paths that still miss setup, as far as hold
+# allows at every corner, and the changed nets are routed again.
+$(eval $(call layout_stage,mpa_pool,10_eco,flow/common/10_eco.tcl,$(POOL)/10_drt.odb))
+
+# The ECO times the functional constraints, as sign-off does. The layout constraints' 30 ps less on
+# write_valid serve the repairs on estimated wires, and would leave its gates' enables no room for
+# hold buffers here.
+$(POOL)/10_eco.odb: private mpa_pool_FLOW_SDC := constraints/mpa_pool.func.sdc
+mpa_pool_ROUTED := $(POOL)/10_eco
 mpa_pool_GDS_IN := $(SLICE)/final.gds
 $(POOL)/final_gds.stamp: $(SLICE_VIEWS).lef
 $(POOL)/final.gds: export EXTRA_LEFS := $(SLICE_VIEWS).lef
@@ -51,12 +62,12 @@ $(eval $(call final_stage,mpa_pool))
 # The chip places the pool as a hard macro, so it gets the slice's kind of abstract. Each corner's
 # timing view times the slices by their own view at that corner. The chip joins the pool's grid
 # from above, so its supply pins are the M9 straps, and the lower layers are obstructions.
-$(eval $(call abstract,mpa_pool,$(POOL)/10_drt.odb,M9))
+$(eval $(call abstract,mpa_pool,$(mpa_pool_ROUTED).odb,M9))
 $(POOL)/abstract.stamp: $(SLICE_ABSTRACT) $(SLICE_VIEWS)_TT.lib $(SLICE_VIEWS)_FF.lib
 $(POOL)/mpa_pool.lef: export SLICE_VIEWS := $(SLICE_VIEWS)
 
 .PHONY: pool pool-synth pool-floorplan pool-pdn pool-scan pool-gpl pool-stitch pool-dpl
-.PHONY: pool-cts pool-grt pool-drt pool-final pool-abstract pool-early pool-picture
+.PHONY: pool-cts pool-grt pool-drt pool-eco pool-final pool-abstract pool-early pool-picture
 pool: pool-final pool-abstract
 pool-synth: $(POOL)/1_synth.v
 pool-floorplan: $(POOL)/2_floorplan.odb
@@ -68,6 +79,7 @@ pool-dpl: $(POOL)/7_dpl.odb
 pool-cts: $(POOL)/8_cts.odb
 pool-grt: $(POOL)/9_grt.odb
 pool-drt: $(POOL)/10_drt.odb
+pool-eco: $(POOL)/10_eco.odb
 pool-final: $(POOL)/11_final.odb $(POOL)/final.def $(POOL)/final.gds
 pool-abstract: $(POOL)/mpa_pool.lef
 

@@ -78,6 +78,7 @@ set clock_max_skew 25
 # within a cluster's diameter, so that no deep tree hangs behind a gate.
 set clock_gate_pattern ICG*
 set clock_gate_output_pin GCLK
+set clock_gate_enable_pin ENA
 set clock_gate_split_sinks $clock_cluster_size
 set clock_gate_split_span $clock_cluster_diameter
 
@@ -175,3 +176,18 @@ set cfg_chain 23
 set slice_chains 4
 set scan_exclude_patterns {*_sync.*}
 set max_chain_length 3000
+
+# Routed ECO
+# Hold buffers on paths under 10 ps of setup are taken out, ends under 10 ps of hold get a buffer
+# where setup has 45 ps of room, and the cells of paths that still miss are swapped to the faster
+# flavour, clock gates too, while every corner keeps 10 ps of hold. Flip-flops keep the first
+# flavour. Sign-off has read the top's port paths 2 to 7 ps apart from the flow's timer either way,
+# so both margins are 10 ps.
+set eco_rounds 4
+set eco_setup_target 10
+set eco_hold_keep 10
+set eco_buffer_pattern hold*
+set eco_swap_skip {SDF* DFF*}
+set eco_pad_cell BUFx2_ASAP7_75t_R
+set eco_pad_setup_room 45
+
