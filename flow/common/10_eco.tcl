@@ -1,5 +1,6 @@
 # Routed setup ECO
 
+set defer_constraints 1
 source flow/common/open.tcl
 
 # Time the routed wires at every corner
@@ -153,6 +154,10 @@ proc route_again {nets} {
   global_connect
 }
 
+# Read the constraints on the extracted wires, then time them again
+set_propagated_clock [all_clocks]
+time_routed
+read_constraints
 time_routed
 puts "Before the ECO: setup WNS [sta::worst_slack -max], hold WNS [sta::worst_slack -min]"
 

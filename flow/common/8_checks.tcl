@@ -35,6 +35,15 @@ foreach net [$block getNets] {
   }
 }
 
+# Extract a routed block's wires before the modes are read
+# The port budgets count from the register nearest the mean clock arrival, which a mode picks when
+# its constraints are read. Without wires it picks another register than sign-off does, and on the
+# routed top that moved the port paths' slack by up to 10 ps.
+if {$routed} {
+  source $platform_dir/setRC.tcl
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+}
+
 # Read each mode and keep what matched nothing
 # The mode is the second word of the SDC file's name (mpa_slice.func.sdc). A mode replaces the
 # flow SDC that the stage opened with.

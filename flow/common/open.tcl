@@ -39,13 +39,21 @@ if {[file extension $::env(STAGE_IN)] eq ".v"} {
 }
 
 # Read the constraints, counting the port budgets from the built tree once there is one
+# The port budgets count from the register nearest the mean clock arrival, which is chosen as the
+# constraints are read, so a stage that times extracted wires may read them after its parasitics
+# (defer_constraints), as sign-off does.
 if {[info exists ::env(CLOCK_TREE_BUILT)] && $::env(CLOCK_TREE_BUILT)} {
   set ::clock_tree_built 1
 }
 source $platform_dir/setRC.tcl
-read_sdc $::env(SDC_FILE)
-if {[info exists ::clock_tree_built]} {
-  set_propagated_clock [all_clocks]
+proc read_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  if {[info exists ::clock_tree_built]} {
+    set_propagated_clock [all_clocks]
+  }
+}
+if {![info exists ::defer_constraints]} {
+  read_constraints
 }
 set_dont_use $dont_use_cells
 

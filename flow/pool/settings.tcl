@@ -184,7 +184,7 @@ set max_chain_length 3000
 # flavour. Sign-off has read the top's port paths 2 to 7 ps apart from the flow's timer either way,
 # so both margins are 10 ps.
 set eco_rounds 4
-set eco_setup_target 10
+set eco_setup_target 15
 set eco_hold_keep 10
 set eco_buffer_pattern hold*
 set eco_swap_skip {SDF* DFF*}
