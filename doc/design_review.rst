@@ -82,8 +82,9 @@ Review of the plan
      - The project's own drop check puts 10 active macros at 1.5 mW in the positions farthest from
        the feed points and holds the slice to 0.5%.
      - ``make macro-drop`` (Power checks)
-     - Check built. It reads 0.58% on VSS at a cell in a lane channel, over the 0.5% limit, and
-       stands in the pending list
+     - Fixed. Strap pairs every 4.944 um put two pairs over every lane channel, and the check
+       bounds the activity that it propagates. It reads 0.497% on VSS at a macro with the slice's
+       0.12 um straps (Slice 62% floorplan, section Strap vias)
    * - R8
      - The slice's run was fed along every M5 strap while the top saw the slice's current enter at
        the same pins, so the drop along the straps between the top's landing points counted in
@@ -203,10 +204,10 @@ Review of the changed rules
      - The top's drop is run with one slice at its worst-state power and the others idle, once for
        each slice position, and each run is held to the top's 2.0% (Specification, section Power).
      - ``make slice-hot-drop`` (Top drop with a hot slice)
-     - Met on the routed top of Pool second route: 1.59% (VDD) and 1.77% (VSS) at worst, with each
-       slice fed at its landing points and propagated activity held to one transition a cycle. The
-       runs agree with the sign-off drop run at the workload (1.18% against 1.25%). M8 and M9 now
-       repeat every 5.4 um, which gave 1.03% in place on the same layout and is not yet routed
+     - Met on the final routed top: 1.66% (VDD) and 1.45% (VSS) at worst, with each slice fed at
+       its landing points and propagated activity held to one transition a cycle. The method
+       agreed with the sign-off drop run at the workload on Pool second route (1.18% against
+       1.25%). The top's sign-off run at the workload reads 0.92% (VDD) on the final layout
 
 Findings of the protocol models
 ===============================
@@ -272,8 +273,8 @@ arithmetic and aspect (1.099).
      - Serious
      - The specification says M7. The chain is not changed: the layout's own timing decides it.
      - Sign-off slack at SS on the routed top (Pool spine floorplan)
-     - Open until the top's sign-off run. In the slack check of the kept trial no endpoint of the
-       result chain was among the 7 that missed.
+     - Closed. The top's full sign-off run meets setup at SS on the routed top, result chain
+       included, and so does flat timing with the slices' netlists (Top routed ECO).
    * - F2
      - The band carries about 950 through-wires on about 1,190 usable horizontal tracks, and the
        narrower channels move about 1,000 um\ :sup:`2` of lane logic into the band, which leaves

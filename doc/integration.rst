@@ -8,10 +8,11 @@ place, time, supply and test the pool in the chip, and what the pool's own layou
 slice. The ports themselves are described in the Interface, and the rules behind them in the
 Specification.
 
-Figures in these notes come from the layouts of Pool second route (``runs/``). A figure that must
-be refreshed from the final layout names the target or run that gives it. A figure marked
-*estimate* rests on the slice's abstract or on the block macros' typical-only timing view, and is
-not a flat or sign-off figure.
+Figures in these notes come from the final layouts of both levels. The slice is the one of the run
+record Slice 62% floorplan, section Strap vias, with 0.12 um supply straps, and the top is the one
+of the run record Top routed ECO. Each figure names the target or sign-off run that gave it on
+these layouts. A figure marked *estimate* rests on the slice's abstract or on the block macros'
+typical-only timing view, and is not a flat or sign-off figure.
 
 Views
 =====
@@ -38,7 +39,7 @@ has changed, so an unchanged view keeps its date.
    * - ``*.func.sdc``, ``*.shift.sdc``
      - The constraints of the two modes.
    * - ``mpa_pool.lef``, ``mpa_slice.lef``
-     - The abstract: outline, signal pins with their layers and shapes, supply pins and
+     - The abstract, with the outline, signal pins with their layers and shapes, supply pins and
        obstructions.
    * - ``*_SS.lib``, ``*_TT.lib``, ``*_FF.lib``
      - The timing views. Each is written from the routed block and its parasitics in a session with
@@ -57,20 +58,21 @@ has changed, so an unchanged view keeps its date.
    * - ``mpa_pool``
      - 479.52 by 527.04
      - 856, on M5, on the south and north edges
-     - ``VDD`` and ``VSS`` on the M9 straps (46 and 47 straps, 1.6 um wide, 10.8 um apart for
+     - ``VDD`` and ``VSS`` on the M9 straps (88 and 89 straps, 1.6 um wide, 5.4 um apart for
        each rail). M1 to M9 are obstructed over the whole die.
    * - ``mpa_slice``
-     - 230.256 by 120.96
+     - 194.832 by 120.96
      - 692, on M4, on the spine-facing west edge
-     - ``VDD`` and ``VSS`` on the M5 straps (0.216 um wide, in pairs every 4.944 um). M1 to M5 are
-       obstructed over the whole die.
+     - ``VDD`` and ``VSS`` on 40 M5 straps each (0.12 um wide, in pairs every 4.944 um from
+       1.02 um), with the M1 and M2 rails. M1 to M5 are obstructed over the whole die.
 
-``make check-abstract`` compares each LEF with its routed DEF: the size with the die, every signal
-pin with the DEF's pin on the same layer and with the same shapes, the supply pins with the DEF's
-shapes on the layers that the chip joins, and an obstruction on every metal below the highest
-one. ``make check-abstract-selftest`` damages copies of both LEFs seven ways (size, a moved pin, a
-pin on another layer, a missing pin, supply shapes on another layer, no obstructions, a cut-off
-file) and expects each to fail.
+``make check-abstract`` compares each LEF with its routed DEF. It checks the size against the die,
+every signal pin against the DEF's pin on the same layer and with the same shapes, the supply pins
+against the DEF's shapes on the layers that the chip joins, and an obstruction on every metal below
+the highest one. ``make check-abstract-selftest`` damages copies of both LEFs seven ways (size, a
+moved pin, a pin on another layer, a missing pin, supply shapes on another layer, no obstructions,
+a cut-off file) and expects each to fail. Both LEFs of the final layouts pass the check, and the
+table above gives what it read.
 
 Note that no check of the sign-off command judges a block's abstract. Its ``lef`` check serves only
 cell libraries and analog blocks. At the pool's own sign-off the ``macros`` check compares the
@@ -79,9 +81,10 @@ The chip's own run is the first to use them.
 
 The pool's timing views leave out the path exceptions that name an end (the one-period bounds
 between ``clk`` and ``cfg_clk`` and their dropped hold checks), so on paths between the two clocks
-a view can be tighter than the pool. The slow view also carries the pool's open setup miss, and
-gives ``clk`` a minimum period of 766 ps against the 740 ps of the constraints (*estimate*,
-refresh with ``make pool-abstract``).
+a view can be tighter than the pool. The slow view of the final top gives ``clk`` a minimum period
+of 733 ps against the 740 ps of the constraints, and the slice's slow view gives 736 ps (both
+*estimate*, from the views that each level's abstract stage wrote, ``make pool-abstract`` and
+``make slice-abstract``).
 
 Pin orders
 ==========
@@ -153,8 +156,8 @@ a ``BUFx4_ASAP7_75t_R`` and each output carries 10 fF.
      - Reset controller
 
 The neighbours must also keep the obligations of the Interface, section Obligations of the
-neighbouring units: one table to one port in a cycle, a free cycle for writes, and the reset
-lengths below.
+neighbouring units. These are one table to one port in a cycle, a free cycle for writes, and the
+reset lengths below.
 
 Budgets at the slice boundary
 =============================
@@ -192,8 +195,9 @@ each corner that times the top with its parasitics and the slices by their own v
 For an input, the time outside runs from the slice registers' clock to the pin's late arrival. For
 an output it runs from the pin to the station register, with that register's setup and clock. The
 slice's registers are taken as clocked at its clock pin's arrival plus its view's insertion delay,
-midway between early and late. Every figure of this table is an *estimate* and must be refreshed
-from the final layout with ``make budget-figures`` (``build/mpa_pool/budgets/summary.txt``).
+midway between early and late. The table gives the target's figures on the final layouts
+(``build/mpa_pool/budgets/summary.txt``). Every figure of it is an *estimate*, because it times the
+slices by their view, and the target must be run again after a change to either layout.
 
 .. list-table:: Time outside the slices at SS (ps, um)
    :header-rows: 1
@@ -211,80 +215,112 @@ from the final layout with ``make budget-figures`` (``build/mpa_pool/budgets/sum
    * - ``lookup*``
      - 3,200
      - 200
-     - 411
-     - 2,838
-     - 89.0
-     - 156
-     - 211
+     - 374
+     - 2,967
+     - 88.9
+     - 162
+     - 197
      - 3
    * - ``write_*``
      - 1,120
      - 200
-     - 413
-     - 1,000
-     - 88.5
-     - 159
-     - 216
+     - 363
+     - 1,041
+     - 98.9
+     - 154
+     - 201
      - 3
    * - ``clock_enable``
      - 8
      - 150
-     - 245
-     - 8
-     - 4.7
-     - 140
-     - 93
-     - 2
+     - 187
+     - 7
+     - 4.8
+     - 130
+     - 31
+     - 1
    * - ``reset``
      - 8
      - 200
-     - 275
+     - 278
      - 6
      - 88.0
-     - 118
-     - 135
+     - 142
+     - 140
      - 2
    * - ``result*``
      - 1,120
      - 300
-     - 423
-     - 162
-     - 273.3
+     - 387
+     - 189
+     - 245.4
      - --
-     - 377
-     - 4, and 2 merge gates
+     - 288
+     - 2, and 2 merge gates
    * - ``scan_in*``
      - 64
      - 100
-     - 283
-     - 55
-     - 20.4
-     - 140
-     - 235
-     - 7
+     - 196
+     - 46
+     - 26.0
+     - 130
+     - 118
+     - 4
 
-At FF every pin but nine scan inputs lies within its budget, with at most 198 ps outside a
-lookup pin, 193 ps outside a write pin and 198 ps outside a result pin. ``scan_en`` is held by case analysis in the functional mode and is
-not timed.
+At FF every pin lies within its budget, with at most 180 ps outside a lookup pin, 182 ps outside a
+write pin and 190 ps outside a result pin. ``scan_en`` is held by case analysis in the functional
+mode and is not timed.
 
-At SS the layout does not keep the slice's budgets on most of its request pins. The station
-flops take up to 156 ps from clock to output where the derivation assumed 60, the request wires
-run up to 89 um from a station to the farther slice's pins, and a result crosses up to 273 um to
-its station's RM registers. The top still meets the slice boundary in its own run, because it
-times these paths against the slice's view, which holds the slack that the slice has behind its
-pins, but flat timing across the slice boundary misses by 13 ps at SS (signoff/pending). The slice's budgets are therefore the terms of its own sign-off, not a margin that the top keeps.
-Note that the sign-off command does not compare the budgets of the two levels. A change inside the
-slice that spends its input or output slack must be judged by flat timing (``make flat-timing``).
+At SS the layout does not keep the slice's budgets on most of its request pins. The station flops
+take up to 162 ps from clock to output where the derivation assumed 60. The lookup wires run up to
+89 um from a station to the farther slice's pins, the write wires up to 99 um, and a result crosses
+up to 245 um to its station's RM registers. The top still meets the slice boundary, because the
+slice keeps slack behind its pins. The top's own run times these paths against the slice's view,
+which holds that slack, and flat timing with the slices' netlists keeps +56.1 ps of setup at SS
+across the boundary (section Timing of the final layouts). The slice's budgets are therefore the
+terms of its own sign-off, not a margin that the top keeps. Note that the sign-off command does
+not compare the budgets of the two levels. A change inside the slice that spends its input or
+output slack must be judged by flat timing (``make flat-timing``).
 
 Clock
 =====
 
 ``clk`` enters on the south edge at x = 239.8 um on M5, and ``cfg_clk`` at x = 203.5 um (section
-Pin orders). The pool's insertion delay is the delay from its clock pin to its registers, which the
-timing views give as an early and a late table by the pin's slew. The chip must clock each pool's
-``clk`` pin that much ahead of the registers that exchange data with it.
+Pin orders). The pool's insertion delay is the delay from its clock pin to its registers. The chip
+must clock each pool's ``clk`` pin that much ahead of the registers that exchange data with it.
 
-.. list-table:: Insertion delay at the sharpest slew, early to late (ps, *estimate*)
+Flat timing of both levels with the slices' netlists (``make clock-skew``) gives the clock arrival
+at every register and macro clock pin of the pool, midway between early and late.
+
+.. list-table:: Clock arrival from the pool's pins, flat (ps)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Clock and sinks
+     - SS
+     - FF
+   * - ``clk``, the top's 9,862 registers
+     - 793.3 to 834.5
+     - 436.1 to 456.8
+   * - ``clk``, the 3,881 registers of each slice, over all eight
+     - 795.6 to 865.8
+     - 439.5 to 474.2
+   * - ``clk``, the 16 macros of each slice, over all eight
+     - 790.2 to 848.7
+     - 429.6 to 461.5
+   * - ``cfg_clk``, the top's 73 registers
+     - 109.7 to 114.1
+     - 56.9 to 59.1
+
+The skew across both levels is held to 120 ps. Over the 40,910 ``clk`` registers of both levels the
+spread is 72.5 ps at SS and 38.1 ps at FF, and over the 73 ``cfg_clk`` registers it is 4.4 ps and
+2.2 ps (``make clock-skew``).
+
+The timing views give the insertion delay as an early and a late table by the pin's slew. ``make
+budget-figures`` reads the pool's from its views, and the slice's row comes from the slice's views
+by the same reading.
+
+.. list-table:: Insertion delay of the views at the sharpest slew, early to late (ps, *estimate*)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -293,24 +329,57 @@ timing views give as an early and a late table by the pin's slew. The chip must 
      - TT
      - FF
    * - ``mpa_pool`` ``clk``
-     - 680 to 769
-     - 478 to 553
-     - 362 to 432
+     - 739 to 833
+     - 529 to 599
+     - 410 to 466
    * - ``mpa_pool`` ``cfg_clk``
-     - 91 to 97
-     - 65 to 70
-     - 51 to 54
+     - 85 to 93
+     - 60 to 66
+     - 46 to 51
    * - ``mpa_slice`` ``clk``
-     - 291 to 362
-     - 198 to 255
-     - 147 to 198
+     - 287 to 353
+     - 198 to 250
+     - 148 to 193
 
-Refresh these with ``make budget-figures``, which reads them from the views. Inside the pool, the
-top's tree balances each slice's clock pin by the slice's insertion delay against its pair's station
-registers. The skew across both levels is held to 120 ps, and the flat clock spread over the
-40,910 registers of both levels is 67.2 ps at SS and 45.4 ps at FF (``make clock-skew``). Against
-the mean clock of its station's 746 registers, each slice's registers are clocked -8 to +30 ps
-apart at SS and -3 to +16 ps at FF (*estimate*, ``make budget-figures``).
+Inside the pool, the top's tree balances each slice's clock pin by the slice's insertion delay
+against its pair's station registers. Against the mean clock of its station's 746 registers, each
+slice's registers are clocked 6.1 to 17.5 ps later at SS and 4.2 to 11.5 ps later at FF
+(*estimate*, ``make budget-figures``).
+
+Timing of the final layouts
+===========================
+
+Both levels meet setup at SS and hold at FF in the functional mode. The slice's figures come from
+its full sign-off run, which ends SIGNOFF PASS. The top's come from the slack check of its sign-off
+run (``signoff run signoff/mpa_pool.toml --only slack,electrical``), which times the slices by their
+view. No full sign-off run of the top has finished on these layouts. Flat timing reads both
+levels as netlists and confirms the top's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Run
+     - Setup at SS
+     - Hold at FF
+   * - Slice, sign-off run (``signoff run signoff/mpa_slice.toml --record``)
+     - +16.1 ps
+     - +13.6 ps
+   * - Top, sign-off slack check
+     - +0.9 ps
+     - +6.5 ps
+   * - Both levels flat, worst path (``make flat-timing``)
+     - +3.5 ps
+     - +6.8 ps
+   * - Both levels flat, worst path across the slice boundary
+     - +56.1 ps
+     - +38.9 ps
+
+The top's worst paths run from the write port's pins to their port registers (``write_key[42]`` for
+setup, ``write_row[11]`` for hold) in both its own run and the flat one. In the shift mode flat
+timing keeps +380.0 ps of setup at SS and +6.8 ps of hold at FF. Sign-off and flat timing time the
+block macros by their typical-only view at every corner, so a path through a macro is an
+*estimate*. No worst path of this table passes through a macro.
 
 Resets
 ======
@@ -360,63 +429,72 @@ flops). No chain ends on a synchroniser's first stage.
      - ``clk``
      - 1,946
      - 9
-   * - 2, 4, 5, 9, 11, 14, 16, 17, 22
+   * - 2, 3, 4, 8, 9, 10, 11, 14, 15, 17, 21, 22
      - ``clk``
-     - 1,636
-     - 9
-   * - 3, 8, 10, 15, 21
+     - 1,671
+     - 12
+   * - 5, 16
      - ``clk``
-     - 1,635
-     - 5
+     - 1,670
+     - 2
    * - 23
      - ``cfg_clk``
      - 67
      - 1
 
-The lengths come from the stitch stage (``make pool-stitch``, ``build/mpa_pool/6_stitch.chains.txt``
-and the slice's file beside its own stage) and must be refreshed from the final layout. Every chain
-of both routed netlists is flushed in simulation by ``make scan-shift``.
+The lengths come from the stitch stage of the final layouts (``make pool-stitch``, which writes
+``build/mpa_pool/6_stitch.chains.txt``, and the slice's file beside its own stage). ``make
+scan-shift`` flushes every chain of both routed netlists in simulation, and it passes on the final
+netlists.
 
 Supply
 ======
 
 The static drop limit of 2.5% of the typical 0.7 V is shared between the levels, because their
-drops add: 2.0% (14 mV) for the top and 0.5% (3.5 mV) for a slice. The chip's own grid and bumps
+drops add. The top may drop 2.0% (14 mV) and a slice 0.5% (3.5 mV). The chip's own grid and bumps
 come on top of these.
 
-The pool is fed from its M9 straps. Its drop analysis takes the chip's bump sites at a 50 um pitch
-for each rail under 16 um pads, and places each rail's M9 straps so that one runs under every pad
-of that rail. This gives the feed points of ``signoff/mpa_pool.bumps.toml`` on the 479.52 by 527.04 um outline
-(``signoff/mpa_pool.bumps.toml``, written by ``make feed-points``). A chip that puts its bumps
-elsewhere must run the pool's drop again at its own sites.
+The pool is fed from its M9 straps, 1.6 um wide and 5.4 um apart for each rail. Its drop analysis
+takes the chip's bump sites on a 50 um grid for each rail under 16 um pads, and each bump feeds its
+rail at the middle of every M9 strap of that rail under its pad. This gives 290 feed points a rail
+on the 479.52 by 527.04 um outline, which ``make feed-points`` writes to
+``signoff/mpa_pool.bumps.toml``. A chip that puts its bumps elsewhere must run the pool's drop again
+at its own sites.
 
-The top lands on each slice's M5 straps through M6 straps every 10.8 um, and the slice's own drop
-run is fed at exactly those landing points (``signoff/mpa_slice.landing.toml``). ``make check-feed``
-fails when the top's grid has moved away from either file.
+The top lands on each slice's M5 straps through M6 straps every 10.8 um, at 440 points a rail, and
+the slice's own drop run is fed at exactly those landing points
+(``signoff/mpa_slice.landing.toml``). ``make check-feed`` fails when the top's grid has moved away
+from either file, and it passes on the final layouts.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 16 24 30
+   :widths: 30 12 34 24
 
    * - Drop run
      - Limit
      - Figure
-     - Refresh with
+     - Run
    * - Top at the workload, fed at the bumps
      - 2.0%
-     - 1.25%
-     - the sign-off run of ``mpa_pool`` (``ir``)
-   * - Slice, fed at the landing points
+     - 0.92% on ``VDD`` and 0.84% on ``VSS``
+     - The sign-off run of ``mpa_pool`` (``ir``)
+   * - Slice, fed at the landing points (*estimate*)
      - 0.5%
      - 0.18%
-     - the sign-off run of ``mpa_slice`` (``ir``)
+     - The sign-off run of ``mpa_slice`` (``ir``)
    * - Slice with its busiest macros clustered
      - 0.5%
-     - 0.583% on ``VSS`` (open)
+     - 0.497% on ``VSS`` and 0.334% on ``VDD``
      - ``make macro-drop``
-   * - Top with one slice at its worst state
+   * - Top with one slice at its worst state, each slice in turn (*estimate*)
      - 2.0%
-     - 2.9 to 4.2% at the top's own cells (open)
+     - 1.66% on ``VDD`` and 1.45% on ``VSS`` at the hot slice's landing points, and at most 0.95%
+       at the top's own cells
      - ``make slice-hot-drop``
 
-The last two rows stand in the pending list with their causes (Power checks in ``runs/``).
+Every run of this table that was made on these layouts passes its limit. The clustered run keeps
+0.003 points of its limit, at a macro of lane 4. The slice's sign-off run takes the macros' power
+from their typical-only view, and the hot-slice run draws each slice's current at its landing points
+through the slice's abstract, so both are estimates. The hot-slice run is worst with
+``upper_pairs.u_slice6`` or ``upper_pairs.u_slice7`` hot, at their landing points in the die's
+northern corners, beyond the last row of bumps at y = 475 um.

@@ -11,6 +11,7 @@ did not produce the figure.
 .. list-table::
    :header-rows: 1
    :widths: 20 12 12 10 10 10 10 8 10
+
    * - Run
      - Level
      - Stage reached
@@ -176,13 +177,17 @@ did not produce the figure.
    * - `pool-equivalence`_
      - mpa_pool
      - routed netlist proven equal to the RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
    * - `rtl-setup-copies`_
      - mpa_pool
      - synthesis (RTL changed after the freeze)
      - -88.9
      - -42,679
-     - --
-     - --
      - --
      - --
      - --
@@ -205,7 +210,35 @@ did not produce the figure.
      - --
      - 0
      - --
+   * - `slice-62-floorplan`_ (0.12 um straps)
+     - mpa_slice
+     - sign-off, SIGNOFF PASS
+     - +16.1
+     - 0
+     - +13.6
+     - --
+     - 0
+     - 3,396
+   * - `pool-routed-eco`_ (before)
+     - mpa_pool
+     - sign-off slack check
+     - -30.7
+     - -2,260
+     - +14.3
+     - --
+     - 0
+     - --
+   * - `pool-routed-eco`_ (kept)
+     - mpa_pool
+     - sign-off slack check
+     - +0.9
+     - 0
+     - +6.5
+     - --
+     - 0
+     - --
 
+.. _pool-routed-eco: pool-routed-eco.rst
 .. _slice-first-placement: slice-first-placement.rst
 .. _slice-trial-route: slice-trial-route.rst
 .. _slice-congestion-study: slice-congestion-study.rst

@@ -187,3 +187,6 @@ copies, the request bundle to the northern station (438 um), the register port's
 allocation engine's predecessor update, each within 21 ps at sign-off. In the flow's timer the
 top read -252 ps at global route and -213 ps on its first extracted routes, against -55 ps at
 global route on the cut abstract, so the rebuilt slice's views are the next thing to read.
+
+These classes no longer missed once the top was built on the slice with 0.12 um straps, and the
+port paths that missed instead were closed by a routed ECO stage (Top routed ECO).

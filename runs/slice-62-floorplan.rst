@@ -231,3 +231,53 @@ transition a cycle (355 pins) takes the slice's cells from 11.3 to 6.6 mW at the
 instance's load, and the worst drop to 0.268% on VDD and 0.279% on VSS, at a macro, against 0.5%
 (``make macro-drop`` on the layout of this record's floorplan with the 0.216 um straps every
 4.944 um).
+
+Strap vias
+----------
+
+The top's full sign-off run on this slice found 8,240 markers of rule M4.W.3 (an M4 shape whose
+vertical edge is an even multiple of the 24 nm minimum width) in one slice's northern macro row.
+The macros' M4 supply pins are 96 nm tall and have no shapes of their own in the merged GDS. The
+kit's via rule for 0.216 um M5 straps (``M5_M4widePWR0p864``) draws its M4 over the whole crossing,
+0.216 by 0.096 um, so each via left a 96 nm M4 edge. With 0.12 um straps the grid builder uses
+arrays of the plain via, whose M4 is 24 nm tall. Both were read from the grid stage's via shapes on
+the slice:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - M4 shapes of the straps' vias onto the macros
+     - 0.216 um straps
+     - 0.12 um straps (taken)
+   * - Size (um) and count
+     - 0.216 by 0.096, 6,160
+     - 0.104 by 0.024, 14,956
+
+Naming the plain via (``-fixed_vias``) or barring the wide rule (``-dont_use_vias``) at 0.216 um still
+drew the 96 nm shape, and the grid builder takes no width between 0.12 and 0.216 um on M5. The
+straps are therefore 0.12 um wide, still in pairs every 4.944 um from 1.02 um, and the top's
+landing points were written again by ``make feed-points``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - 0.216 um straps
+     - 0.12 um straps
+   * - Slice sign-off (``--record``)
+     - SIGNOFF PASS, setup +38.0 ps, hold +12.7 ps
+     - SIGNOFF PASS, setup +16.1 ps, hold +13.6 ps
+   * - Static drop fed at the landing points (``ir``)
+     - 0.13%
+     - 0.18%
+   * - Clustered macro drop (``make macro-drop``)
+     - 0.279% on VSS
+     - 0.497% on VSS, 0.334% on VDD (limit 0.5%)
+   * - Router violations
+     - 0
+     - 0
+
+The clustered macro drop now passes by 0.003 points. The slice's own DRC run samples 52 of its
+260 windows, so the top's full run is the check that reads every strap via.
