@@ -98,7 +98,7 @@ every run. Block 0 is then given to another table before the table whose tail it
 again. Finally a core reset strikes with lookups in flight. ``write_ready`` and ``reg_ack`` are checked
 in every cycle for 60 cycles after it, as they are for 40 cycles after the first reset.
 
-The run takes 33 us of simulated time and about 3 s. Each new check was seen to fail on a copy of
+The run takes 37 us of simulated time and about 5 s. Each new check was seen to fail on a copy of
 the RTL in the build folder:
 
 .. list-table::
@@ -183,9 +183,33 @@ three change no output in any cycle, so no test can catch them:
   registers. These hold the last row read in the lane, and the slice passes a lane's CK register to
   a port only after a lookup of that port has reloaded it.
 
+The bench's own RTL runs (``bash tb/run_bench.sh``) now catch all four. Their build adds probes that
+bind into every block lane, spine station and event counter. The ``ecc`` run presets
+``DROPPED_WRITE_COUNT`` through its probe to 0xFFFF_FFFD and reads it after each of four dropped
+writes, and a copy with survivor 16 reads 0 after the third (Specification, section Register map).
+The station probe requires the lookup and write valids to be clear after every reset edge, and the
+lane probe requires the same of the port tags and the EC valid (Specification, section Minimum
+length of rst_n, and Interface, section Slice ports). A copy with survivor 24 or 104 therefore fails
+every run at its first reset. The lane probe also requires the CK register to change only at an edge
+after the EC valid was set. ``ecc_sweep`` now ends with a core reset while blocks 16 to 19, which
+are lane 2 of slices 0 to 3, are read on all four ports with a new row in every cycle. The slices'
+reset then clears the EC valids at the edge at which EC takes a row unlike the one in CK, and with
+survivor 99 block 17's CK register changes five edges after the reset is sampled. Each check was
+seen to fail on a copy of the RTL in the build folder in which one named instance carries a
+survivor's change, or a like one in a write valid or a port tag, and all twelve runs pass on the RTL
+itself.
+
+The sign-off command still counts these mutants as survivors. Its design check refuses a bench that
+reaches inside the design, so the probes are not among the bench's files, and its mutants run on a
+flattened netlist whose registers have lost their names. At the current RTL its draw holds three of
+them, as survivors 16, 26 (station) and 110 (CK register). A build without the probes prints that
+their checks did not run, and only a build that defines ``MPA_POOL_RTL``, as the RTL runs do, fails
+when a probe is missing.
+
 Unchecked
 =========
 
-The saturation of the counters is neither reached nor checked. The three mutants above change no
-output, but the check could not prove that within its time limit on the full pool, so they stay as
-survivors rather than proved equivalents.
+The saturation of ``CORRECTED_COUNT``, ``UNCORRECTABLE_COUNT`` and ``COLLISION_COUNT`` is neither
+reached nor checked, and that of ``DROPPED_WRITE_COUNT`` is checked only from a preset in the RTL
+runs. The three mutants above change no output, but the check could not prove that within its time
+limit on the full pool, so they stay as survivors rather than proved equivalents.

@@ -52,6 +52,14 @@ module mpa_pool_tb;
   localparam logic [15:0] REG_BLOCK = 16'h0200;
 
   localparam int TRANSFER_TIMEOUT = 4000;
+  localparam logic [31:0] COUNT_MAX = 32'hFFFF_FFFF;
+
+  // The RTL build must carry the probes, which bind only into RTL units
+`ifdef MPA_POOL_RTL
+  localparam bit PROBES_REQUIRED = 1'b1;
+`else
+  localparam bit PROBES_REQUIRED = 1'b0;
+`endif
 
   // Pseudo-random source, independent of the simulator's own
   class Random;
@@ -286,6 +294,15 @@ module mpa_pool_tb;
   longint hit_count;
   int latency_max;
   bit write_ready_rise_check;
+
+  // White-box probes, counted as they bind, and the counter preset that they serve
+  int probe_lanes;
+  int probe_stations;
+  int probe_counters;
+  bit probe_dropped;
+  bit preset_pending;
+  string preset_name;
+  logic [31:0] preset_value;
 
   // Host state
   bit host_abort;
@@ -1078,16 +1095,41 @@ module mpa_pool_tb;
       fail($sformatf("BLOCK %0d: successor %0d, expected %0d", block, value[29:24], block_successor[block]));
   endtask
 
+  // Clamp a model count as the counters do
+  function automatic logic [31:0] saturated(longint count);
+    return count > longint'(COUNT_MAX) ? COUNT_MAX : 32'(count);
+  endfunction
+
   task automatic check_counters();
-    expect_register(REG_COLLISION, 32'hFFFF_FFFF, 32'(collision_count), "COLLISION_COUNT");
-    expect_register(REG_DROPPED, 32'hFFFF_FFFF, 32'(dropped_count), "DROPPED_WRITE_COUNT");
+    expect_register(REG_COLLISION, 32'hFFFF_FFFF, saturated(collision_count), "COLLISION_COUNT");
+    expect_register(REG_DROPPED, 32'hFFFF_FFFF, saturated(dropped_count), "DROPPED_WRITE_COUNT");
     if (!counts_exact)
       return;
-    expect_register(REG_CORRECTED, 32'hFFFF_FFFF, 32'(corrected_count), "CORRECTED_COUNT");
-    expect_register(REG_UNCORRECTABLE, 32'hFFFF_FFFF, 32'(uncorrectable_count), "UNCORRECTABLE_COUNT");
+    expect_register(REG_CORRECTED, 32'hFFFF_FFFF, saturated(corrected_count), "CORRECTED_COUNT");
+    expect_register(REG_UNCORRECTABLE, 32'hFFFF_FFFF, saturated(uncorrectable_count), "UNCORRECTABLE_COUNT");
     if (last_error_valid)
       expect_register(REG_LAST_ERROR, 32'h803F_00FF,
                       {1'b1, 9'd0, 6'(last_error_block), 8'd0, 8'(last_error_row)}, "LAST_UNCORRECTABLE");
+  endtask
+
+  // White-box probes
+
+  // Report a kind of probe: all bound, or none outside the RTL runs
+  function automatic void report_probes(string unit, int found, int expected);
+    if (found == expected)
+      $display("probes: %0d %s probes bound", found, unit);
+    else if (found == 0 && !PROBES_REQUIRED)
+      $display("probes: %s checks did not run, this build binds no %s probe", unit, unit);
+    else
+      fail($sformatf("probes: %0d of %0d %s probes bound", found, expected, unit));
+  endfunction
+
+  // Load an event counter through its probe
+  task automatic preset_counter(input string name, input logic [31:0] value);
+    preset_name = name;
+    preset_value = value;
+    preset_pending = 1'b1;
+    cycles(2);
   endtask
 
   // Resets
@@ -1102,6 +1144,10 @@ module mpa_pool_tb;
     rst_n = 1'b1;
     cycles(8);
     cfg_cycles(4);
+    report_probes("block lane", probe_lanes, BLOCKS);
+    report_probes("spine station", probe_stations, NUM_SLICES / 2);
+    report_probes("event counter", probe_counters, 4);
+    report_probes("dropped-write counter", int'(probe_dropped), 1);
   endtask
 
   // Hold the pin low for a whole number of its own clock periods
@@ -1838,6 +1884,30 @@ module mpa_pool_tb;
     write_register(REG_CORRECTED, 32'd0);
     write_register(REG_UNCORRECTABLE, 32'hFFFF_FFFF);
     check_counters();
+
+    // Drop writes across the top of DROPPED_WRITE_COUNT
+    // No run can drop 2**32 writes, so the count is preset two short of the top through its probe
+    // and read back after each drop.
+    if (!probe_dropped) begin
+      $display("ecc: DROPPED_WRITE_COUNT saturation not checked, no probe can preset the counter in this build");
+    end else begin
+      int empty_table;
+      empty_table = 0;
+      while (table_length[empty_table] != 0)
+        empty_table++;
+      preset_counter("u_dropped", COUNT_MAX - 32'd2);
+      dropped_count = longint'(COUNT_MAX) - 2;
+      expect_register(REG_DROPPED, 32'hFFFF_FFFF, saturated(dropped_count), "DROPPED_WRITE_COUNT after the preset");
+      for (int drop = 1; drop <= 4; drop++) begin
+        queue_write(empty_table, random.below(ROWS), random.key(), random.action());
+        settle();
+        expect_register(REG_DROPPED, 32'hFFFF_FFFF, saturated(dropped_count),
+                        $sformatf("DROPPED_WRITE_COUNT after %0d drops from the preset", drop));
+      end
+      $display("ecc: DROPPED_WRITE_COUNT held at %h after 4 drops from %h", COUNT_MAX, COUNT_MAX - 32'd2);
+      write_register(REG_DROPPED, 32'd0);
+      check_counters();
+    end
   endtask
 
   task automatic test_hot_table();
@@ -2506,6 +2576,41 @@ module mpa_pool_tb;
     watch_quiet_ports(60);
     expect_register(REG_FREE_COUNT, 32'hFFFF_FFFF, 32'(BLOCKS), "FREE_COUNT after the reset");
     check_counters();
+
+    // Reset while blocks 16 to 19 are read in every cycle
+    // At eight slices these are lane 2 of slices 0 to 3. The slices' reset clears the EC valids at the
+    // edge at which EC takes the rows of the lookups in MR, so no CK register may take those rows.
+    // Each port reads a new row of its block in every cycle, so the rows differ from those in CK.
+    begin
+      int strike_tables [$];
+      longint first_edge;
+      longint strike_edge;
+      distinct_tables(20, strike_tables);
+      append_all(strike_tables);
+      for (int block = 16; block < 20; block++)
+        for (int row = 0; row < 16; row++)
+          queue_write(block_table[block], row, random.key(), random.action());
+      settle();
+      first_edge = clk_edge + 2;
+      strike_edge = first_edge + 24;
+      for (longint edge_index = first_edge; edge_index <= strike_edge + 1; edge_index++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          int table_id;
+          int row;
+          table_id = block_table[16 + port];
+          row = int'(edge_index % 16);
+          schedule_lookup(edge_index, port, table_id, row, entry_key[table_id * 16384 + row]);
+        end
+      end
+      while (clk_edge < strike_edge - 1)
+        cycles(1);
+      pulse_core_reset(CORE_RESET_MIN);
+      $display("ecc_sweep: core reset sampled at edge %0d with blocks 16 to 19 read in every cycle", strike_edge);
+      wait_core_ready();
+      cycles(LATENCY + 2);
+      expect_register(REG_FREE_COUNT, 32'hFFFF_FFFF, 32'(BLOCKS), "FREE_COUNT after the reset at MR");
+      check_counters();
+    end
   endtask
 
   task automatic test_slices4();
@@ -2588,6 +2693,9 @@ module mpa_pool_tb;
     latency_max = 0;
     write_ready_rise_check = 1'b0;
     host_abort = 1'b0;
+    preset_pending = 1'b0;
+    preset_name = "";
+    preset_value = 32'd0;
     traffic_on = 1'b0;
     hammer_on = 1'b0;
     traffic_write_percent = 0;

@@ -4,7 +4,9 @@
 # Usage: tb/run_bench.sh [-f FILELIST] [-o BUILD_DIR] [-D NAME=VALUE]... [-p PLUSARGS] [RUN...]
 #
 # FILELIST holds one source path a line, relative to the project root. Without
-# it the design is rtl/mpa_pkg.sv, the other rtl/*.sv and tb/models/*.v.
+# it the design is rtl/mpa_pkg.sv, the other rtl/*.sv and tb/models/*.v, and the
+# build defines MPA_POOL_RTL, so that every white-box probe must bind. The probes
+# of tb/mpa_pool_probes.sv are built in either way, and bind only into RTL units.
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -20,7 +22,7 @@ while getopts "f:o:D:p:h" option; do
     o) build_dir=$OPTARG ;;
     D) defines+=("+define+$OPTARG") ;;
     p) plusargs=$OPTARG ;;
-    *) sed -n '4,7s/^# \{0,1\}//p' "$0"; exit 2 ;;
+    *) sed -n '4,9s/^# \{0,1\}//p' "$0"; exit 2 ;;
   esac
 done
 shift $((OPTIND - 1))
@@ -46,6 +48,7 @@ else
     [ "$file" = rtl/mpa_pkg.sv ] || sources+=("$file")
   done
   sources+=(tb/models/*.v)
+  defines+=("+define+MPA_POOL_RTL")
 fi
 for file in "${sources[@]}"; do
   [ -f "$file" ] || { echo "run_bench: source $file is missing" >&2; exit 2; }
@@ -53,11 +56,11 @@ done
 
 # Build once
 mkdir -p "$build_dir"
-echo "run_bench: building ${#sources[@]} design files and tb/mpa_pool_tb.sv in $build_dir"
+echo "run_bench: building ${#sources[@]} design files, tb/mpa_pool_tb.sv and tb/mpa_pool_probes.sv in $build_dir"
 start=$(date +%s.%N)
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
     --top-module mpa_pool_tb -Mdir "$build_dir/obj" -o bench -j 4 "${defines[@]}" \
-    "${sources[@]}" tb/mpa_pool_tb.sv > "$build_dir/build.log" 2>&1; then
+    "${sources[@]}" tb/mpa_pool_tb.sv tb/mpa_pool_probes.sv > "$build_dir/build.log" 2>&1; then
   grep -E "%Error|error:" "$build_dir/build.log" | head -20 >&2 || true
   echo "run_bench: build failed, see $build_dir/build.log" >&2
   exit 1
