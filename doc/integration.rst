@@ -350,10 +350,9 @@ Timing of the final layouts
 ===========================
 
 Both levels meet setup at SS and hold at FF in the functional mode. The slice's figures come from
-its full sign-off run, which ends SIGNOFF PASS. The top's come from the slack check of its sign-off
-run (``signoff run signoff/mpa_pool.toml --only slack,electrical``), which times the slices by their
-view. No full sign-off run of the top has finished on these layouts. Flat timing reads both
-levels as netlists and confirms the top's figures.
+its full sign-off run, which ends SIGNOFF PASS. The top's come from its full sign-off run
+(``signoff run signoff/mpa_pool.toml --record``), which times the slices by their view. Flat
+timing reads both levels as netlists and confirms the top's figures.
 
 .. list-table::
    :header-rows: 1
@@ -365,8 +364,8 @@ levels as netlists and confirms the top's figures.
    * - Slice, sign-off run (``signoff run signoff/mpa_slice.toml --record``)
      - +16.1 ps
      - +13.6 ps
-   * - Top, sign-off slack check
-     - +0.9 ps
+   * - Top, sign-off run (``signoff run signoff/mpa_pool.toml --record``)
+     - +7.4 ps
      - +6.5 ps
    * - Both levels flat, worst path (``make flat-timing``)
      - +3.5 ps
@@ -375,8 +374,9 @@ levels as netlists and confirms the top's figures.
      - +56.1 ps
      - +38.9 ps
 
-The top's worst paths run from the write port's pins to their port registers (``write_key[42]`` for
-setup, ``write_row[11]`` for hold) in both its own run and the flat one. In the shift mode flat
+The top's worst paths in its own run go from the write port's pins to their port registers
+(``write_row[9]`` for setup, ``write_row[11]`` for hold). The flat run's worst setup path lies
+inside a slice. In the shift mode flat
 timing keeps +380.0 ps of setup at SS and +6.8 ps of hold at FF. Sign-off and flat timing time the
 block macros by their typical-only view at every corner, so a path through a macro is an
 *estimate*. No worst path of this table passes through a macro.
