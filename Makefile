@@ -225,11 +225,23 @@ handoff: $(HANDOFF_SLICE) $(HANDOFF_POOL)
 
 # Sign-off of both levels from their sources
 # The slice is signed off first, since the top's levels check reads the slice's report. The
-# project's own checks follow on the same layouts.
-.PHONY: signoff
+# project's own checks follow on the same layouts. SIGNOFF_JOBS sets the sign-off command's cores
+# (most of a top run is its DRC windows, which share them).
+SIGNOFF_JOBS ?= 4
+OWN_CHECKS := check-floorplan check-feed check-routed check-abstract check-pin-order equiv \
+  reset-check scan-shift flat-timing clock-skew power-ratio slvt-share macro-drop slice-hot-drop
+
+.PHONY: signoff own-checks release
 signoff: handoff
-	$(SIGNOFF) run signoff/mpa_slice.toml --record -j 4
-	$(SIGNOFF) run signoff/mpa_pool.toml --record -j 4
-	$(MAKE) check-routed check-feed reset-check scan-shift flat-timing clock-skew \
-	  power-ratio slvt-share macro-drop slice-hot-drop
+	$(SIGNOFF) run signoff/mpa_slice.toml --record -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/mpa_pool.toml --record -j $(SIGNOFF_JOBS)
+	$(MAKE) own-checks
+
+own-checks: handoff
+	$(MAKE) $(OWN_CHECKS)
+
+# The release bars at both levels, after make signoff: nothing may be open
+release: handoff
+	$(SIGNOFF) run signoff/mpa_slice.toml --release -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/mpa_pool.toml --release -j $(SIGNOFF_JOBS)
 
