@@ -228,8 +228,14 @@ handoff: $(HANDOFF_SLICE) $(HANDOFF_POOL)
 # project's own checks follow on the same layouts. SIGNOFF_JOBS sets the sign-off command's cores
 # (most of a top run is its DRC windows, which share them).
 SIGNOFF_JOBS ?= 4
-OWN_CHECKS := check-floorplan check-feed check-routed check-abstract check-pin-order equiv \
-  reset-check scan-shift flat-timing clock-skew power-ratio slvt-share macro-drop slice-hot-drop
+OWN_CHECKS := check-floorplan check-floorplan-pool check-feed check-routed check-abstract \
+  check-pin-order equiv reset-check scan-shift flat-timing clock-skew power-ratio slvt-share \
+  macro-drop slice-hot-drop
+# Each check's own selftest, which must see it fail on a damaged input (the floorplan and routed
+# checks run theirs within the check)
+OWN_SELFTESTS := check-feed-selftest check-abstract-selftest check-pin-order-selftest \
+  gds-dates-selftest equiv-selftest reset-check-selftest scan-shift-selftest flat-selftest \
+  power-selftest
 
 .PHONY: signoff own-checks release
 signoff: handoff
@@ -238,7 +244,7 @@ signoff: handoff
 	$(MAKE) own-checks
 
 own-checks: handoff
-	$(MAKE) $(OWN_CHECKS)
+	$(MAKE) $(OWN_CHECKS) $(OWN_SELFTESTS)
 
 # The release bars at both levels, after make signoff: nothing may be open
 release: handoff
