@@ -10,9 +10,10 @@ Specification.
 
 Figures in these notes come from the final layouts of both levels. The slice is the one of the run
 record Slice 62% floorplan, section Strap vias, with 0.12 um supply straps, and the top is the one
-of the run record Top routed ECO. Each figure names the target or sign-off run that gave it on
-these layouts. A figure marked *estimate* rests on the slice's abstract or on the block macros'
-typical-only timing view, and is not a flat or sign-off figure.
+of the run record Top routed ECO. The release run of Release 1.0 (commit ``5b92571``) rebuilt both
+from a clean checkout byte for byte and signed both off again. Each figure names the target or
+sign-off run that gave it on these layouts. A figure marked *estimate* rests on the slice's abstract
+or on the block macros' typical-only timing view, and is not a flat or sign-off figure.
 
 Views
 =====

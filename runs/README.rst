@@ -237,8 +237,27 @@ did not produce the figure.
      - --
      - 0
      - --
+   * - `release-1.0`_ (slice)
+     - mpa_slice
+     - clean build, sign-off and release bars, SIGNOFF PASS
+     - +16.1
+     - 0
+     - +13.6
+     - --
+     - 0
+     - 3,396
+   * - `release-1.0`_ (top)
+     - mpa_pool
+     - clean build, sign-off and release bars, SIGNOFF PASS
+     - +7.4
+     - 0
+     - +6.5
+     - --
+     - 0
+     - 9,134
 
 .. _pool-routed-eco: pool-routed-eco.rst
+.. _release-1.0: release-1.0.rst
 .. _slice-first-placement: slice-first-placement.rst
 .. _slice-trial-route: slice-trial-route.rst
 .. _slice-congestion-study: slice-congestion-study.rst
