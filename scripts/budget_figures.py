@@ -4,19 +4,40 @@
 import argparse
 import csv
 import fnmatch
+import math
 import re
 import sys
 import tomllib
 
 PORT_COLUMNS = ["corner", "slice", "pin", "group", "timed", "other", "distance_um",
-                "clock_to_output_ps", "wire_ps", "repeaters", "gates", "outside_ps"]
+                "clock_to_output_ps", "wire_ps", "repeaters", "gates", "outside_ps",
+                "direction", "min_timed", "min_other", "min_outside_ps"]
 CLOCK_COLUMNS = ["corner", "slice", "station_registers", "insertion_ps", "slice_registers_ps",
                  "station_registers_ps", "skew_ps"]
 GROUPS = ["lookups", "writes", "enable", "reset", "results", "scan"]
+DIRECTIONS = ["input", "output"]
 
 
 class FigureError(Exception):
     """The figures can't be read."""
+
+
+class Side:
+    """Longest paths outside against the maximum budget, or shortest against the minimum."""
+
+    def __init__(self, name, timed, figure, index, wrong):
+        self.name = name
+        self.timed = timed
+        self.figure = figure
+        self.index = index
+        self.wrong = wrong
+
+    def margin(self, figure, budget):
+        return budget - figure if self.name == "maximum" else figure - budget
+
+
+SIDES = [Side("maximum", "timed", "outside_ps", 1, "more"),
+         Side("minimum", "min_timed", "min_outside_ps", 0, "less")]
 
 
 def read_table(path, columns):
@@ -34,35 +55,88 @@ def read_table(path, columns):
 
 
 def read_budgets(path):
-    """Functional port budgets of the slice, in ps, by pin pattern."""
+    """Functional port budgets of the slice by pin pattern, as (minimum, maximum) in ps by direction."""
     with open(path, "rb") as stream:
         configuration = tomllib.load(stream)
     budgets = []
     for port in configuration.get("timing", {}).get("port", []):
         if "func" not in port.get("modes", []):
             continue
-        budgets.append((port["name"], port.get("input_ns", [0, None])[1], port.get("output_ns", [0, None])[1]))
+        sides = {}
+        for direction in DIRECTIONS:
+            value = port.get(f"{direction}_ns")
+            if value is None:
+                continue
+            if (not isinstance(value, list) or len(value) != 2
+                    or not all(isinstance(end, (int, float)) and not isinstance(end, bool) for end in value)
+                    or value[0] > value[1]):
+                raise FigureError(f"{path}: {direction}_ns of {port.get('name')} is not [min, max]: {value!r}")
+            sides[direction] = tuple(round(end * 1000, 3) for end in value)
+        budgets.append((port["name"], sides))
     if not budgets:
         raise FigureError(f"{path} gives no functional port budget")
     return budgets
 
 
 def budget_of(pin, direction, budgets):
-    for pattern, input_ns, output_ns in budgets:
-        if fnmatch.fnmatchcase(pin, pattern):
-            value = input_ns if direction == "input" else output_ns
-            return None if value is None else round(value * 1000)
+    for pattern, sides in budgets:
+        if fnmatch.fnmatchcase(pin, pattern) and direction in sides:
+            return sides[direction]
     return None
 
 
 def number(row, column):
     try:
-        return float(row[column])
+        value = float(row[column])
+    except ValueError:
+        value = math.nan
+    if not math.isfinite(value):
+        raise FigureError(f"{row['slice']}/{row['pin']}: {column} is {row[column]!r}")
+    return value
+
+
+def count(row, column):
+    try:
+        return int(row[column])
     except ValueError:
         raise FigureError(f"{row['slice']}/{row['pin']}: {column} is {row[column]!r}")
 
 
+def is_timed(row, column):
+    if row[column] not in ("yes", "no"):
+        raise FigureError(f"{row['slice']}/{row['pin']}: {column} is {row[column]!r}")
+    return row[column] == "yes"
+
+
+def ps(value):
+    return f"{value:g}"
+
+
+def judge(corner, group, rows, side, budgets):
+    """Figures of one side of a group: timed pins, budgets, worst pin, margin and pins out of budget."""
+    timed = []
+    for row in rows:
+        if row["direction"] not in DIRECTIONS:
+            raise FigureError(f"{row['slice']}/{row['pin']}: direction is {row['direction']!r}")
+        if not is_timed(row, side.timed):
+            continue
+        budget = budget_of(row["pin"], row["direction"], budgets)
+        if budget is None:
+            raise FigureError(f"{corner}: group {group} has no functional {row['direction']} budget "
+                              f"for {row['pin']}")
+        figure = number(row, side.figure)
+        timed.append((side.margin(figure, budget[side.index]), figure, budget[side.index], row))
+    untimed = sorted({row["pin"] for row in rows if not is_timed(row, side.timed)})
+    if not timed:
+        return {"timed": 0, "untimed": untimed}
+    margin, figure, budget, worst = min(timed, key=lambda entry: entry[0])
+    return {"timed": len(timed), "untimed": untimed, "budgets": sorted({entry[2] for entry in timed}),
+            "worst": worst, "figure": figure, "budget": budget, "margin": margin,
+            "out": sum(1 for entry in timed if entry[0] < 0), "rows": [entry[3] for entry in timed]}
+
+
 def summarize(corner, ports, clocks, budgets, slices):
+    """Summary lines of one corner and the groups that break a budget."""
     lines = [f"Slice budgets in the routed top at {corner}, times in ps, distances in um"]
     found = sorted({row["slice"] for row in clocks})
     if len(found) != slices:
@@ -81,33 +155,59 @@ def summarize(corner, ports, clocks, budgets, slices):
                      f"{number(row, 'station_registers_ps'):7.1f} ({row['station_registers']} registers)  "
                      f"skew {number(row, 'skew_ps'):+6.1f}")
 
-    # Ports by group
-    lines.append("")
-    lines.append(f"{'group':<8} {'pins':>5} {'budget':>7} {'outside':>8} {'over':>5} {'distance':>9} "
-                 f"{'clk-to-q':>9} {'wire':>6} {'rep':>4} {'gates':>5}  worst pin")
+    # Judge both sides of every group
+    results = {}
     for group in GROUPS:
         rows = [row for row in ports if row["group"] == group]
         if not rows:
             raise FigureError(f"{corner}: no pin of group {group}")
-        timed = [row for row in rows if row["timed"] == "yes"]
-        untimed = sorted({row["pin"] for row in rows if row["timed"] != "yes"})
-        if not timed:
-            lines.append(f"{group:<8} {len(rows):>5}  untimed: {', '.join(untimed)}")
-            continue
-        direction = "output" if group == "results" else "input"
-        budget = budget_of(timed[0]["pin"], direction, budgets)
-        worst = max(timed, key=lambda row: number(row, "outside_ps"))
-        over = sum(1 for row in timed if budget is not None and number(row, "outside_ps") > budget)
-        lines.append(f"{group:<8} {len(timed):>5} {budget if budget is not None else '--':>7} "
-                     f"{number(worst, 'outside_ps'):8.1f} {over:>5} "
-                     f"{max(number(row, 'distance_um') for row in timed):9.1f} "
-                     f"{max(number(row, 'clock_to_output_ps') for row in timed):9.1f} "
-                     f"{max(number(row, 'wire_ps') for row in timed):6.1f} "
-                     f"{max(int(row['repeaters']) for row in timed):>4} "
-                     f"{max(int(row['gates']) for row in timed):>5}  {worst['slice']}/{worst['pin']}")
-        if untimed:
-            lines.append(f"{'':<8} untimed: {', '.join(untimed)}")
-    return lines
+        results[group] = [judge(corner, group, rows, side, budgets) for side in SIDES]
+
+    # Longest paths by group
+    lines.append("")
+    lines.append("Longest paths outside against the maximum budgets")
+    lines.append(f"{'group':<8} {'pins':>5} {'budget':>7} {'worst':>7} {'margin':>7} {'over':>5} "
+                 f"{'distance':>9} {'clk-to-q':>9} {'wire':>6} {'rep':>4} {'gates':>5}  worst pin")
+    for group in GROUPS:
+        result = results[group][0]
+        if result["timed"]:
+            timed = result["rows"]
+            worst = result["worst"]
+            lines.append(f"{group:<8} {result['timed']:>5} {'/'.join(map(ps, result['budgets'])):>7} "
+                         f"{result['figure']:7.1f} {result['margin']:+7.1f} {result['out']:>5} "
+                         f"{max(number(row, 'distance_um') for row in timed):9.1f} "
+                         f"{max(number(row, 'clock_to_output_ps') for row in timed):9.1f} "
+                         f"{max(number(row, 'wire_ps') for row in timed):6.1f} "
+                         f"{max(count(row, 'repeaters') for row in timed):>4} "
+                         f"{max(count(row, 'gates') for row in timed):>5}  {worst['slice']}/{worst['pin']}")
+        if result["untimed"]:
+            lines.append(f"{group if not result['timed'] else '':<8} untimed: {', '.join(result['untimed'])}")
+
+    # Shortest paths by group
+    lines.append("")
+    lines.append("Shortest paths outside against the minimum budgets")
+    lines.append(f"{'group':<8} {'pins':>5} {'budget':>7} {'worst':>7} {'margin':>7} {'under':>5}  worst pin")
+    for group in GROUPS:
+        result = results[group][1]
+        if result["timed"]:
+            worst = result["worst"]
+            lines.append(f"{group:<8} {result['timed']:>5} {'/'.join(map(ps, result['budgets'])):>7} "
+                         f"{result['figure']:7.1f} {result['margin']:+7.1f} {result['out']:>5}  "
+                         f"{worst['slice']}/{worst['pin']} ({worst['min_other']})")
+        if result["untimed"]:
+            lines.append(f"{group if not result['timed'] else '':<8} untimed: {', '.join(result['untimed'])}")
+
+    # Groups out of budget
+    failures = []
+    for group in GROUPS:
+        for side, result in zip(SIDES, results[group]):
+            if result["timed"] and result["out"]:
+                worst = result["worst"]
+                failures.append(f"FAILED: {group} at {corner}: {result['out']} of {result['timed']} pins take "
+                                f"{side.wrong} time outside than their {side.name} budget, worst "
+                                f"{worst['slice']}/{worst['pin']} with {result['figure']:.1f} ps against "
+                                f"{ps(result['budget'])} ps")
+    return lines, failures
 
 
 def insertion_delays(lib):
@@ -129,10 +229,17 @@ def insertion_delays(lib):
     return delays
 
 
+def write_out(path, lines):
+    if path:
+        with open(path, "w") as stream:
+            stream.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--figures", action="append", required=True, metavar="PREFIX",
                         help="the files PREFIX.ports.tsv and PREFIX.clocks.tsv of one corner")
+    parser.add_argument("--corners", nargs="+", metavar="CORNER", help="corners that the figures must cover")
     parser.add_argument("--budgets", required=True, help="the slice's sign-off configuration")
     parser.add_argument("--slices", type=int, default=8, help="slices in the top")
     parser.add_argument("--views", action="append", default=[], metavar="LIB",
@@ -141,30 +248,44 @@ def main():
     arguments = parser.parse_args()
 
     lines = []
+    failures = []
+    corners = []
     try:
+        print(f"Reading the functional port budgets of {arguments.budgets}", flush=True)
         budgets = read_budgets(arguments.budgets)
         for prefix in arguments.figures:
+            print(f"Reading the figures {prefix}.ports.tsv and {prefix}.clocks.tsv", flush=True)
             ports = read_table(prefix + ".ports.tsv", PORT_COLUMNS)
             clocks = read_table(prefix + ".clocks.tsv", CLOCK_COLUMNS)
-            corners = {row["corner"] for row in ports + clocks}
-            if len(corners) != 1:
-                raise FigureError(f"{prefix} mixes corners {', '.join(sorted(corners))}")
-            lines += summarize(corners.pop(), ports, clocks, budgets, arguments.slices) + [""]
+            found = {row["corner"] for row in ports + clocks}
+            if len(found) != 1:
+                raise FigureError(f"{prefix} mixes corners {', '.join(sorted(found))}")
+            corner = found.pop()
+            if corner in corners:
+                raise FigureError(f"{prefix} repeats corner {corner}")
+            corners.append(corner)
+            print(f"Judging {len(ports)} slice pins at {corner}", flush=True)
+            summary, broken = summarize(corner, ports, clocks, budgets, arguments.slices)
+            lines += summary + [""]
+            failures += broken
+        if arguments.corners and sorted(corners) != sorted(arguments.corners):
+            raise FigureError(f"the figures cover {', '.join(corners)}, not {', '.join(arguments.corners)}")
         for lib in arguments.views:
+            print(f"Reading the insertion delays of {lib}", flush=True)
             lines.append(f"Insertion delay of {lib} at the sharpest slew, early to late")
             for pin, sides in sorted(insertion_delays(lib).items()):
                 lines.append(f"  {pin:<10} {sides['min']:7.1f} to {sides['max']:7.1f}")
             lines.append("")
     except (FigureError, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
-        print(f"FAILED: the budget figures can't be read: {error}")
+        refusal = f"FAILED: the budget figures can't be read: {error}"
+        write_out(arguments.out, [refusal])
+        print(refusal)
         return 1
 
-    text = "\n".join(lines)
-    print(text)
-    if arguments.out:
-        with open(arguments.out, "w") as stream:
-            stream.write(text)
-    return 0
+    verdict = failures or [f"PASSED: every timed slice pin keeps its budgets at {', '.join(corners)}"]
+    print("\n".join(lines + verdict))
+    write_out(arguments.out, lines + verdict)
+    return 1 if failures else 0
 
 
 if __name__ == "__main__":

@@ -91,11 +91,14 @@ check:: check-pin-order-selftest
 
 # Budget figures of the routed top
 # Each corner is timed in a session of its own, in the functional mode, with the slices by their
-# own views at that corner.
+# own views at that corner. The summary fails when a timed slice pin takes more time outside than
+# the slice's maximum budget, or less than its minimum, at any corner. Note that the sign-off
+# command does not compare the budgets of the two levels, so only this check holds the top to them.
 BUDGETS := $(POOL)/budgets
 BUDGET_CORNERS := SS FF
 BUDGET_THREADS := 2
-BUDGET_SUMMARY := python3 scripts/budget_figures.py --budgets signoff/mpa_slice.toml
+BUDGET_FIGURES := python3 scripts/budget_figures.py
+BUDGET_SUMMARY := $(BUDGET_FIGURES) --budgets signoff/mpa_slice.toml
 
 $(BUDGETS)/%.ports.tsv: $(mpa_pool_ROUTED).odb $(POOL)/11_final.spef $(SLICE_ABSTRACT) $(SLICE_VIEWS)_TT.lib \
   $(SLICE_VIEWS)_FF.lib flow/pool/budgets.tcl $(FLOW_COMMON) constraints/mpa_pool.func.sdc
@@ -109,31 +112,63 @@ $(BUDGETS)/%.ports.tsv: $(mpa_pool_ROUTED).odb $(POOL)/11_final.spef $(SLICE_ABS
 
 $(BUDGETS)/%.ports.tsv: private PNR_THREADS := $(BUDGET_THREADS)
 
+BUDGET_ALL_FIGURES := $(foreach corner,$(BUDGET_CORNERS),--figures $(BUDGETS)/$(corner)) --corners $(BUDGET_CORNERS)
+
 .PHONY: budget-figures budget-figures-selftest
 budget-figures: $(foreach corner,$(BUDGET_CORNERS),$(BUDGETS)/$(corner).ports.tsv) $(POOL)/mpa_pool.lef
-	$(BUDGET_SUMMARY) $(foreach corner,$(BUDGET_CORNERS),--figures $(BUDGETS)/$(corner)) \
+	$(BUDGET_SUMMARY) $(BUDGET_ALL_FIGURES) \
 	  $(foreach corner,SS TT FF,--views $(POOL)/mpa_pool_$(corner).lib) --out $(BUDGETS)/summary.txt
 
-# The summary must refuse figures with a slice, a group or a column missing, and a view without
-# insertion delays
-budget-figures-selftest: $(BUDGETS)/SS.ports.tsv $(POOL)/mpa_pool.lef
-	@rm -rf $(HANDOFF_TRIAL)/budgets
-	@mkdir -p $(HANDOFF_TRIAL)/budgets
-	@grep -v 'u_slice3' $(BUDGETS)/SS.clocks.tsv > $(HANDOFF_TRIAL)/budgets/slice.clocks.tsv
-	@cp $(BUDGETS)/SS.ports.tsv $(HANDOFF_TRIAL)/budgets/slice.ports.tsv
-	@cp $(BUDGETS)/SS.clocks.tsv $(HANDOFF_TRIAL)/budgets/group.clocks.tsv
-	@awk -F '\t' '$$4 != "enable"' $(BUDGETS)/SS.ports.tsv > $(HANDOFF_TRIAL)/budgets/group.ports.tsv
-	@cp $(BUDGETS)/SS.clocks.tsv $(HANDOFF_TRIAL)/budgets/column.clocks.tsv
-	@cut -f 1-11 $(BUDGETS)/SS.ports.tsv > $(HANDOFF_TRIAL)/budgets/column.ports.tsv
-	@for case in slice group column; do \
-	  if $(BUDGET_SUMMARY) --figures $(HANDOFF_TRIAL)/budgets/$$case > $(HANDOFF_TRIAL)/budgets/$$case.log; \
-	  then echo "FAILED: figures with a $$case missing were read"; exit 1; \
-	  else echo "Case $$case: $$(tail -n 1 $(HANDOFF_TRIAL)/budgets/$$case.log)"; fi; \
+# Expect the summary to fail: $(1) case, $(2) arguments, $(3) pattern that every FAILED line must match
+BUDGET_TRIAL := $(HANDOFF_TRIAL)/budgets
+BUDGET_UNREAD := ^FAILED: the budget figures can.t be read
+
+define failing_budgets
+	@if $(BUDGET_FIGURES) $(2) > $(BUDGET_TRIAL)/$(1).log; then echo "FAILED: case $(1) passed"; exit 1; fi
+	@grep -q '$(3)' $(BUDGET_TRIAL)/$(1).log && ! grep '^FAILED' $(BUDGET_TRIAL)/$(1).log | grep -qv '$(3)' \
+	  || { grep '^FAILED' $(BUDGET_TRIAL)/$(1).log; echo "FAILED: case $(1) failed for another reason"; exit 1; }
+	@echo "Case $(1): $$(grep -m 1 '^FAILED' $(BUDGET_TRIAL)/$(1).log)"
+endef
+
+# Budget figures self-test
+# The summary must pass on wide budgets, fail on the lookups' maximum made too small and on the
+# results' minimum made too large, and refuse malformed figures. The copies of the slice's
+# configuration are made from the real one. The wide copy sets every budget to a nanosecond either
+# side, and the malformed figures are read against it too, so that only their refusal can fail them.
+budget-figures-selftest: $(foreach corner,$(BUDGET_CORNERS),$(BUDGETS)/$(corner).ports.tsv) $(POOL)/mpa_pool.lef
+	@rm -rf $(BUDGET_TRIAL)
+	@mkdir -p $(BUDGET_TRIAL)
+	@sed -E 's/^(input|output)_ns = .*/\1_ns = [-1.0, 1.0]/' signoff/mpa_slice.toml > $(BUDGET_TRIAL)/wide.toml
+	@sed '/^name = "lookup\*"/,/^$$/s/^input_ns = .*/input_ns = [-1.0, 0.0]/' $(BUDGET_TRIAL)/wide.toml \
+	  > $(BUDGET_TRIAL)/tight.toml
+	@sed '/^name = "result\*"/,/^$$/s/^output_ns = .*/output_ns = [0.5, 1.0]/' $(BUDGET_TRIAL)/wide.toml \
+	  > $(BUDGET_TRIAL)/high.toml
+	@if cmp -s signoff/mpa_slice.toml $(BUDGET_TRIAL)/wide.toml; then echo "FAILED: the wide copy changed nothing"; exit 1; fi
+	@for copy in tight high; do \
+	  if cmp -s $(BUDGET_TRIAL)/wide.toml $(BUDGET_TRIAL)/$$copy.toml; then echo "FAILED: the $$copy copy changed nothing"; exit 1; fi; \
 	done
-	@grep -v clock_tree_path $(POOL)/mpa_pool_SS.lib > $(HANDOFF_TRIAL)/budgets/flat.lib
-	@if $(BUDGET_SUMMARY) --figures $(BUDGETS)/SS --views $(HANDOFF_TRIAL)/budgets/flat.lib \
-	  > $(HANDOFF_TRIAL)/budgets/view.log; then echo "FAILED: a view without insertion delay was read"; exit 1; \
-	  else echo "Case view: $$(tail -n 1 $(HANDOFF_TRIAL)/budgets/view.log)"; fi
+
+	@$(BUDGET_FIGURES) --budgets $(BUDGET_TRIAL)/wide.toml $(BUDGET_ALL_FIGURES) > $(BUDGET_TRIAL)/wide.log \
+	  || { tail -n 20 $(BUDGET_TRIAL)/wide.log; echo "FAILED: figures within wide budgets failed"; exit 1; }
+	@echo "Case wide: $$(tail -n 1 $(BUDGET_TRIAL)/wide.log)"
+	$(call failing_budgets,tight,--budgets $(BUDGET_TRIAL)/tight.toml $(BUDGET_ALL_FIGURES),^FAILED: lookups at .* than their maximum budget)
+	$(call failing_budgets,high,--budgets $(BUDGET_TRIAL)/high.toml $(BUDGET_ALL_FIGURES),^FAILED: results at .* than their minimum budget)
+
+	@grep -v 'u_slice3' $(BUDGETS)/SS.clocks.tsv > $(BUDGET_TRIAL)/slice.clocks.tsv
+	@cp $(BUDGETS)/SS.ports.tsv $(BUDGET_TRIAL)/slice.ports.tsv
+	@cp $(BUDGETS)/SS.clocks.tsv $(BUDGET_TRIAL)/group.clocks.tsv
+	@awk -F '\t' '$$4 != "enable"' $(BUDGETS)/SS.ports.tsv > $(BUDGET_TRIAL)/group.ports.tsv
+	@cp $(BUDGETS)/SS.clocks.tsv $(BUDGET_TRIAL)/column.clocks.tsv
+	@cut -f 1-15 $(BUDGETS)/SS.ports.tsv > $(BUDGET_TRIAL)/column.ports.tsv
+	@cp $(BUDGETS)/SS.clocks.tsv $(BUDGET_TRIAL)/figure.clocks.tsv
+	@awk -F '\t' -v OFS='\t' 'NR == 2 { $$16 = "nan" } 1' $(BUDGETS)/SS.ports.tsv > $(BUDGET_TRIAL)/figure.ports.tsv
+	@grep -v clock_tree_path $(POOL)/mpa_pool_SS.lib > $(BUDGET_TRIAL)/flat.lib
+	$(call failing_budgets,slice,--budgets $(BUDGET_TRIAL)/wide.toml --figures $(BUDGET_TRIAL)/slice,$(BUDGET_UNREAD))
+	$(call failing_budgets,group,--budgets $(BUDGET_TRIAL)/wide.toml --figures $(BUDGET_TRIAL)/group,$(BUDGET_UNREAD))
+	$(call failing_budgets,column,--budgets $(BUDGET_TRIAL)/wide.toml --figures $(BUDGET_TRIAL)/column,$(BUDGET_UNREAD))
+	$(call failing_budgets,figure,--budgets $(BUDGET_TRIAL)/wide.toml --figures $(BUDGET_TRIAL)/figure,$(BUDGET_UNREAD))
+	$(call failing_budgets,corner,--budgets $(BUDGET_TRIAL)/wide.toml --figures $(BUDGETS)/SS --corners SS FF,$(BUDGET_UNREAD))
+	$(call failing_budgets,view,--budgets $(BUDGET_TRIAL)/wide.toml --figures $(BUDGETS)/SS --views $(BUDGET_TRIAL)/flat.lib,$(BUDGET_UNREAD))
 	@echo "Budget figures self-test passed"
 
 check:: budget-figures-selftest

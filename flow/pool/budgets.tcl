@@ -7,14 +7,16 @@ set out $::env(BUDGET_OUT)
 set block [ord::get_db_block]
 set period [get_property [get_clocks clk] period]
 
-# Take the setup uncertainty from the constraints
-# The slice's own run counts it against its port budgets too, so it is taken off the required time
-# of an output before the time outside the slice is compared with the budget.
+# Take the setup and hold uncertainty from the constraints
+# The slice's own run counts them against its port budgets too, so they are taken off the required
+# times of an output before the time outside the slice is compared with the budget.
 set stream [open $::env(SDC_FILE)]
 set sdc [read $stream]
 close $stream
-if {![regexp {set_clock_uncertainty\s+-setup\s+([0-9.]+)} $sdc -> uncertainty]} {
-  error "$::env(SDC_FILE) gives no setup uncertainty"
+foreach side {setup hold} {
+  if {![regexp "set_clock_uncertainty\\s+-$side\\s+(\[0-9.\]+)" $sdc -> uncertainty($side)]} {
+    error "$::env(SDC_FILE) gives no $side uncertainty"
+  }
 }
 
 # Read the slice's insertion delay table at this corner
@@ -115,6 +117,21 @@ proc port_group {pin} {
   return ""
 }
 
+# Points of the worst path of one delay through a pin, and the pin's place among them
+proc worst_path {pin delay} {
+  set paths [find_timing_paths -through $pin -path_delay $delay -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return {}
+  }
+  set points [get_property [lindex $paths 0] points]
+  set names [lmap point $points {get_full_name [get_property $point pin]}]
+  set at [lsearch -exact $names [get_full_name $pin]]
+  if {$at < 0} {
+    error "the $delay path through [get_full_name $pin] does not pass it"
+  }
+  return [list $points $at]
+}
+
 # Clock pin of the register or block that drives a pin, if a clocked cell drives it
 proc register_clock_pin {pin} {
   if {[get_property $pin is_port]} {
@@ -132,7 +149,8 @@ proc register_clock_pin {pin} {
 # Measure each slice
 set register_clock_pins [all_registers -clock_pins -edge_triggered]
 set records [open $out.ports.tsv.new w]
-puts $records [join {corner slice pin group timed other distance_um clock_to_output_ps wire_ps repeaters gates outside_ps} \t]
+puts $records [join {corner slice pin group timed other distance_um clock_to_output_ps wire_ps repeaters gates
+  outside_ps direction min_timed min_other min_outside_ps} \t]
 set clocks [open $out.clocks.tsv.new w]
 puts $clocks [join {corner slice station_registers insertion_ps slice_registers_ps station_registers_ps skew_ps} \t]
 set slices [lsort [lmap inst [$block getInsts] {
@@ -141,6 +159,7 @@ set slices [lsort [lmap inst [$block getInsts] {
 }]]
 puts "Slices: [join $slices {, }]"
 foreach slice $slices {
+  puts "Measuring $slice"
 
   # Clock of the slice's registers and of its station's
   set clock_pin [get_pins $slice/clk]
@@ -160,45 +179,61 @@ foreach slice $slices {
   puts $clocks [join [list $corner $slice [llength $station_pins] [format %.1f $insertion] \
     [format %.1f $reference] [format %.1f $station] [format %.1f [expr {$reference - $station}]]] \t]
 
-  # Each input from its launching register, each output to its capturing register
   foreach pin [get_pins $slice/*] {
     set name [get_property $pin lib_pin_name]
     set group [port_group $name]
     if {$group eq ""} continue
     set direction [get_property $pin direction]
-    set paths [find_timing_paths -through $pin -path_delay max -group_path_count 1]
-    if {[llength $paths] == 0} {
-      puts $records [join [list $corner $slice $name $group no - - - - - - -] \t]
-      continue
-    }
-    set path [lindex $paths 0]
-    set points [get_property $path points]
-    set names [lmap point $points {get_full_name [get_property $point pin]}]
-    set at [lsearch -exact $names [get_full_name $pin]]
-    set pin_arrival [get_property [lindex $points $at] arrival]
-    if {$direction eq "input"} {
-      set outside [lrange $points 0 $at]
-      set start [get_property [lindex $outside 0] pin]
-      set driver [get_full_name $start]
-      set start_arrival [get_property [lindex $outside 0] arrival]
-      set clock_to_output 0
-      set launch_clock [register_clock_pin $start]
-      if {$launch_clock ne ""} {
-        set clock_to_output [expr {$start_arrival - [get_property $launch_clock arrival_max_rise]}]
-      }
-      set wire [expr {$pin_arrival - $start_arrival}]
-      set time_outside [expr {$pin_arrival - $reference}]
+
+    # Longest path, from the launching register to an input or from an output to the capturing one
+    set path [worst_path $pin max]
+    if {$path eq ""} {
+      set record [list $corner $slice $name $group no - - - - - - -]
     } else {
-      set outside [lrange $points $at end]
-      set driver [get_full_name [get_property [lindex $outside end] pin]]
-      set clock_to_output 0
-      set wire [expr {[get_property [lindex $outside end] arrival] - $pin_arrival}]
-      set time_outside [expr {$reference + $period - $uncertainty - [get_property [lindex $points $at] required]}]
+      lassign $path points at
+      set pin_arrival [get_property [lindex $points $at] arrival]
+      if {$direction eq "input"} {
+        set outside [lrange $points 0 $at]
+        set start [get_property [lindex $outside 0] pin]
+        set driver [get_full_name $start]
+        set start_arrival [get_property [lindex $outside 0] arrival]
+        set clock_to_output 0
+        set launch_clock [register_clock_pin $start]
+        if {$launch_clock ne ""} {
+          set clock_to_output [expr {$start_arrival - [get_property $launch_clock arrival_max_rise]}]
+        }
+        set wire [expr {$pin_arrival - $start_arrival}]
+        set time_outside [expr {$pin_arrival - $reference}]
+      } else {
+        set outside [lrange $points $at end]
+        set driver [get_full_name [get_property [lindex $outside end] pin]]
+        set clock_to_output 0
+        set wire [expr {[get_property [lindex $outside end] arrival] - $pin_arrival}]
+        set time_outside [expr {$reference + $period - $uncertainty(setup) - [get_property [lindex $points $at] required]}]
+      }
+      lassign [path_cells $outside] repeaters gates
+      set record [list $corner $slice $name $group yes $driver \
+        [format %.2f [distance [get_full_name $pin] $driver]] [format %.1f $clock_to_output] \
+        [format %.1f $wire] $repeaters $gates [format %.1f $time_outside]]
     }
-    lassign [path_cells $outside] repeaters gates
-    puts $records [join [list $corner $slice $name $group yes $driver \
-      [format %.2f [distance [get_full_name $pin] $driver]] [format %.1f $clock_to_output] \
-      [format %.1f $wire] $repeaters $gates [format %.1f $time_outside]] \t]
+    lappend record $direction
+
+    # Shortest path, from the pin's early arrival or to the earliest arrival that keeps hold
+    set path [worst_path $pin min]
+    if {$path eq ""} {
+      lappend record no - -
+    } else {
+      lassign $path points at
+      if {$direction eq "input"} {
+        set other [get_full_name [get_property [lindex $points 0] pin]]
+        set time_outside [expr {[get_property [lindex $points $at] arrival] - $reference}]
+      } else {
+        set other [get_full_name [get_property [lindex $points end] pin]]
+        set time_outside [expr {$reference + $uncertainty(hold) - [get_property [lindex $points $at] required]}]
+      }
+      lappend record yes $other [format %.1f $time_outside]
+    }
+    puts $records [join $record \t]
   }
 }
 close $records
