@@ -230,12 +230,12 @@ handoff: $(HANDOFF_SLICE) $(HANDOFF_POOL)
 SIGNOFF_JOBS ?= 4
 OWN_CHECKS := check-floorplan check-floorplan-pool check-feed check-routed check-abstract \
   check-pin-order equiv reset-check scan-shift flat-timing clock-skew power-ratio slvt-share \
-  macro-drop slice-hot-drop
+  macro-drop slice-hot-drop budget-figures
 # Each check's own selftest, which must see it fail on a damaged input (the floorplan and routed
 # checks run theirs within the check)
 OWN_SELFTESTS := check-feed-selftest check-abstract-selftest check-pin-order-selftest \
   gds-dates-selftest equiv-selftest reset-check-selftest scan-shift-selftest flat-selftest \
-  power-selftest
+  power-selftest budget-figures-selftest
 
 .PHONY: signoff own-checks release
 signoff: handoff

@@ -195,10 +195,15 @@ pair's station in the spine.
 each corner that times the top with its parasitics and the slices by their own view at that corner.
 For an input, the time outside runs from the slice registers' clock to the pin's late arrival. For
 an output it runs from the pin to the station register, with that register's setup and clock. The
-slice's registers are taken as clocked at its clock pin's arrival plus its view's insertion delay,
-midway between early and late. The table gives the target's figures on the final layouts
-(``build/mpa_pool/budgets/summary.txt``). Every figure of it is an *estimate*, because it times the
-slices by their view, and the target must be run again after a change to either layout.
+shortest time outside is taken from the pin's shortest path. For an input it runs from the slice
+registers' clock to the pin's early arrival, and for an output it is how far ahead of the slice
+registers' clock the output may change and still keep the station register's hold. The output
+figures leave out the setup and hold uncertainty, which the slice's own run counts. The slice's
+registers are taken as clocked at its clock pin's arrival plus its view's insertion delay, midway
+between early and late. The target fails when a timed pin takes more time outside than its maximum
+budget, or less than its minimum, at either corner. The table gives the target's figures on the
+final layouts (``build/mpa_pool/budgets/summary.txt``). Every figure of it is an *estimate*, because
+it times the slices by their view, and the target must be run again after a change to either layout.
 
 .. list-table:: Time outside the slices at SS (ps, um)
    :header-rows: 1
@@ -269,8 +274,10 @@ slices by their view, and the target must be run again after a change to either 
      - 4
 
 At FF every pin lies within its budget, with at most 180 ps outside a lookup pin, 182 ps outside a
-write pin and 190 ps outside a result pin. ``scan_en`` is held by case analysis in the functional
-mode and is not timed.
+write pin and 190 ps outside a result pin. Every timed pin keeps its minimum budget of 0 at both
+corners. The shortest time outside is 1.2 ps at SS and 1.7 ps at FF, both at a ``scan_out`` pin
+beside a station's scan input, and at least 6.9 ps on the other pins. ``scan_en`` is held by case
+analysis in the functional mode and is not timed.
 
 At SS the layout does not keep the slice's budgets on most of its request pins. The station flops
 take up to 162 ps from clock to output where the derivation assumed 60. The lookup wires run up to
@@ -279,9 +286,10 @@ up to 245 um to its station's RM registers. The top still meets the slice bounda
 slice keeps slack behind its pins. The top's own run times these paths against the slice's view,
 which holds that slack, and flat timing with the slices' netlists keeps +56.1 ps of setup at SS
 across the boundary (section Timing of the final layouts). The slice's budgets are therefore the
-terms of its own sign-off, not a margin that the top keeps. Note that the sign-off command does
-not compare the budgets of the two levels. A change inside the slice that spends its input or
-output slack must be judged by flat timing (``make flat-timing``).
+terms of its own sign-off, not a margin that the top keeps, and ``make budget-figures`` fails on
+these layouts at SS. Note that the sign-off command does not compare the budgets of the two levels.
+A change inside the slice that spends its input or output slack must be judged by flat timing
+(``make flat-timing``).
 
 Clock
 =====
