@@ -36,6 +36,19 @@ EQUIV_GOLDEN_layout := synthesis
 EQUIV_PAIRED_layout := --pair-registers
 EQUIV_STITCHED := routed layout
 
+# Planted differences
+# The top's gate is taken before the register of a result port, so that the difference reaches the
+# port at the next edge from any state. A gate deep in a spine station gave no answer in either
+# step, since no run carried its effect to a port.
+EQUIV_PLANT_PORT_mpa_pool := result*_valid
+
+# eqcheck 0.14.0 reports no difference in a paired job whose candidate holds copies of a clock
+# gate. Any change, even a gate between two ports, ends as unmatched-registers (exit 2), so the
+# layout step's selftest also passes on that answer, which fails the step while the pending list
+# has no row for the level.
+EQUIV_PLANT_UNDECIDED := layout
+EQUIV_PLANT_UNDECIDED_REASON := Verdict: INCONCLUSIVE (exit 2): unmatched-registers
+
 # Reference of a level: $(1) design
 define equivalence_reference
 $(BUILD)/$(1)/equiv/in/ref.v: $$(EQUIV_RTL_$(1)) tools/equiv.mk
@@ -87,22 +100,22 @@ equiv-$(1)-$(2): $(BUILD)/$(1)/equiv/$(2).yaml $$(if $$(EQUIV_GOLDEN_$(2)),equiv
 endef
 
 # Selftest of a step: $(1) design, $(2) step
-# The candidate gets one AND gate before a flip-flop changed to an OR gate, and the test passes only
-# where the step's own rule would fail. Note that the paired step may end without an answer (exit 2)
-# on such a netlist, since it then leaves the copies of clock gates without a partner. That fails
-# the step only while the pending list has no row for the level.
+# The candidate gets one AND gate before a flip-flop changed to an OR gate, and only a difference
+# (exit 1) passes, or the undecided answer above where the step is listed there.
 define equivalence_selftest
-$(call equivalence_job,$(1),$(2),$(2).planted,--plant-difference)
+$(call equivalence_job,$(1),$(2),$(2).planted,--plant-difference $$(if $$(EQUIV_PLANT_PORT_$(1)),--plant-port '$$(EQUIV_PLANT_PORT_$(1))'))
 
 .PHONY: equiv-selftest-$(1)-$(2)
 equiv-selftest-$(1)-$(2): $(BUILD)/$(1)/equiv/$(2).planted.yaml
 	@echo "Proving $(1), step $(2), with one planted difference"
 	@($(call equivalence_run,$(1),$(2).planted)); \
-	  status=$$$$?; grep -h "Verdict" $$(realpath $(BUILD)/$(1)/equiv)/$(2).planted.log; \
+	  status=$$$$?; log=$$$$(realpath $(BUILD)/$(1)/equiv)/$(2).planted.log; grep -h "Verdict" $$$$log; \
 	  if [ $$$$status -eq 1 ]; then echo "equiv selftest $(1) $(2): PASS (difference found)"; \
-	  elif [ $$$$status -eq 2 ] && ! python3 scripts/pending.py --pending $(EQUIV_PENDING) --key equiv/$(1); \
-	  then echo "equiv selftest $(1) $(2): PASS (no answer, which fails the step)"; \
-	  else echo "equiv selftest $(1) $(2): FAIL (eqcheck exit $$$$status passes the step)"; exit 1; fi
+	$(if $(filter $(2),$(EQUIV_PLANT_UNDECIDED)),\
+	  elif [ $$$$status -eq 2 ] && grep -qF "$(EQUIV_PLANT_UNDECIDED_REASON)" $$$$log && \
+	    ! python3 scripts/pending.py --pending $(EQUIV_PENDING) --key equiv/$(1); then \
+	    echo "equiv selftest $(1) $(2): PASS (no answer on the clock gates' copies fails the step)"; ) \
+	  else echo "equiv selftest $(1) $(2): FAIL (eqcheck exit $$$$status, not a difference)"; exit 1; fi
 endef
 
 $(foreach level,$(EQUIV_LEVELS),$(eval $(call equivalence_reference,$(level))))

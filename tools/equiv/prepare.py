@@ -2,6 +2,8 @@
 """Candidate netlist and job file of an eqcheck run."""
 
 import argparse
+import fnmatch
+import gzip
 import os
 import re
 import sys
@@ -57,20 +59,102 @@ def tie_box_inputs(text, box, pins, widths):
     return text
 
 
-def plant_difference(text):
-    """Change into an OR gate the first two-input AND gate that drives a flip-flop's data pin."""
-    instances = list(re.finditer(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.M | re.S))
+# Planted difference
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
+FLIP_FLOP = re.compile(r"DFF|SDF")
+PASS_CELL = re.compile(r"BUF|INV|HB")
+AND_CELL = re.compile(r"AND(\d+x\w+)")
+
+
+def connections(instance):
+    return dict(re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", instance.group(3)))
+
+
+def nets(instances):
+    """The driver of each net and the number of pins that read it."""
+    drivers, readers = {}, {}
+    for instance in instances:
+        for pin, net in connections(instance).items():
+            if pin in ("Y", "Q", "QN"):
+                drivers[net] = instance
+            else:
+                readers[net] = readers.get(net, 0) + 1
+    return drivers, readers
+
+
+def through_buffers(net, by_net):
+    """The instance that drives net, looking through buffers and inverters."""
+    instance = by_net.get(net)
+    while instance is not None and PASS_CELL.match(instance.group(1)):
+        instance = by_net.get(connections(instance).get("A"))
+    return instance
+
+
+def output_bits(text, pattern):
+    """The nets of the output ports whose names match pattern, in name and bit order."""
+    bits = []
+    for width, name in re.findall(r"^\s*output\s+(?:\[([0-9]+):[0-9]+\]\s+)?(\w+)\s*;", text, re.M):
+        if fnmatch.fnmatchcase(name, pattern):
+            indices = range(int(width) + 1) if width else [None]
+            bits += [(name, index) for index in indices]
+    return [name if index is None else f"{name}[{index}]" for name, index in sorted(bits)]
+
+
+def gate_at_port_register(text, instances, pattern):
+    """The AND gate that feeds nothing but the data pin of a register of a matching output port."""
+    by_net, readers = nets(instances)
+    ports = output_bits(text, pattern)
+    if not ports:
+        raise ValueError(f"the netlist has no output port that matches {pattern}")
+    for port in ports:
+        register = through_buffers(port, by_net)
+        if register is None or not FLIP_FLOP.match(register.group(1)):
+            continue
+        net = connections(register).get("D")
+        gate = by_net.get(net)
+        while gate is not None and PASS_CELL.match(gate.group(1)) and readers.get(net) == 1:
+            net = connections(gate).get("A")
+            gate = by_net.get(net)
+        if gate is not None and AND_CELL.match(gate.group(1)) and readers.get(net) == 1:
+            return gate, f"before {register.group(2)}, which drives {port},"
+    raise ValueError(f"no output port that matches {pattern} has a register behind an AND gate "
+                     "of its own")
+
+
+def gate_at_register(instances):
+    """The first two-input AND gate that drives a flip-flop's data pin."""
     data_nets = set()
     for instance in instances:
-        if re.match(r"DFF|SDF", instance.group(1)):
-            data_nets.update(re.findall(r"\.D\(\s*([^()]*?)\s*\)", instance.group(3)))
+        if FLIP_FLOP.match(instance.group(1)):
+            data_nets.add(connections(instance).get("D"))
     for instance in instances:
-        output = re.search(r"\.Y\(\s*([^()]*?)\s*\)", instance.group(3))
-        if instance.group(1).startswith("AND2x2") and output and output.group(1) in data_nets:
-            print(f"Changed {instance.group(2)} from an AND to an OR gate")
-            start = instance.start(1)
-            return text[:start] + "OR2x2" + text[start + len("AND2x2"):]
+        if instance.group(1).startswith("AND2x2") and connections(instance).get("Y") in data_nets:
+            return instance, "before a flip-flop"
     raise ValueError("the netlist has no AND gate before a flip-flop to change")
+
+
+def library_cells(paths):
+    cells = set()
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as stream:
+            cells.update(re.findall(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", stream.read(), re.M))
+    return cells
+
+
+def plant_difference(text, port_pattern, libraries):
+    """Change one AND gate before a flip-flop into the OR gate of the same size and flavour."""
+    instances = list(INSTANCE.finditer(text))
+    if port_pattern:
+        gate, place = gate_at_port_register(text, instances, port_pattern)
+    else:
+        gate, place = gate_at_register(instances)
+    cell = gate.group(1)
+    replacement = AND_CELL.sub(r"OR\1", cell, count=1)
+    if replacement not in library_cells(libraries):
+        raise ValueError(f"the libraries have no {replacement} to put in place of {cell}")
+    print(f"Changed {gate.group(2)} ({cell}) {place} into {replacement}")
+    return text[:gate.start(1)] + replacement + text[gate.end(1):]
 
 
 # Job
@@ -123,6 +207,8 @@ def main():
                         help="compare register by register, for a netlist as golden")
     parser.add_argument("--plant-difference", action="store_true",
                         help="change one gate of the candidate, for the selftest")
+    parser.add_argument("--plant-port", metavar="PATTERN",
+                        help="change the gate before the register of an output port that matches")
     parser.add_argument("--lib", action="append", default=[], help="a Liberty file")
     parser.add_argument("--clock", action="append", default=[], help="a clock port")
     parser.add_argument("--hold-low", action="append", default=[], help="an input held at 0")
@@ -136,6 +222,9 @@ def main():
 
     if not arguments.lib or not arguments.clock:
         print("ERROR: the job needs its libraries and clocks")
+        return 1
+    if arguments.plant_port and not arguments.plant_difference:
+        print("ERROR: --plant-port goes with --plant-difference")
         return 1
 
     try:
@@ -158,7 +247,7 @@ def main():
             for box, pins in by_box.items():
                 text = tie_box_inputs(text, box, pins, box_input_widths(boxes_text, box))
         if arguments.plant_difference:
-            text = plant_difference(text)
+            text = plant_difference(text, arguments.plant_port, arguments.lib)
         with open(os.path.join(arguments.folder, candidate), "w") as stream:
             stream.write(text)
         write_job(os.path.join(arguments.folder, arguments.job), arguments, arguments.golden, boxes,
