@@ -33,7 +33,7 @@ EQUIV_NETLIST_routed := 11_final.v
 EQUIV_NETLIST_synthesis := 1_synth.v
 EQUIV_NETLIST_layout := 11_final.v
 EQUIV_GOLDEN_layout := synthesis
-EQUIV_PAIRED_layout := --pair-registers
+EQUIV_PAIRED_layout := --pair-registers --fold-gate-copies
 EQUIV_STITCHED := routed layout
 
 # Planted differences
@@ -42,12 +42,12 @@ EQUIV_STITCHED := routed layout
 # step, since no run carried its effect to a port.
 EQUIV_PLANT_PORT_mpa_pool := result*_valid
 
+# Clock gate copies
 # eqcheck 0.14.0 reports no difference in a paired job whose candidate holds copies of a clock
-# gate. Any change, even a gate between two ports, ends as unmatched-registers (exit 2), so the
-# layout step's selftest also passes on that answer, which fails the step while the pending list
-# has no row for the level.
-EQUIV_PLANT_UNDECIDED := layout
-EQUIV_PLANT_UNDECIDED_REASON := Verdict: INCONCLUSIVE (exit 2): unmatched-registers
+# gate, and ends any change as unmatched-registers (exit 2). prepare.py therefore drives each copy
+# (*_splitN) from the gate it copies, after it has found the copy's clock, enable and test pins on
+# the gate's nets or on nets buffered from them. It refuses the job on any other copy.
+EQUIV_FOLD_REFUSAL := or buffered from it
 
 # Reference of a level: $(1) design
 define equivalence_reference
@@ -60,19 +60,24 @@ $(BUILD)/$(1)/equiv/in/ref.v: $$(EQUIV_RTL_$(1)) tools/equiv.mk
 	  > $(BUILD)/$(1)/equiv/ref.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/equiv/ref.log; exit 1; }
 endef
 
-# Job of a step: $(1) design, $(2) step, $(3) job name, $(4) further options of prepare.py
+# Preparation of a job: $(1) design, $(2) step, $(3) job name, $(4) further options of prepare.py
 # The golden is the RTL's reference, or the candidate of the step named by EQUIV_GOLDEN_<step>.
 # Scan is held off (scan_en at 0) and scan_out is taken off both sides.
+define equivalence_prepare
+python3 tools/equiv/prepare.py --top $(1) --netlist $(BUILD)/$(1)/$(EQUIV_NETLIST_$(2)) \
+  --folder $(BUILD)/$(1)/equiv --job $(3).yaml --candidate in/$(3).v \
+  --golden in/$(or $(EQUIV_GOLDEN_$(2)),ref).v $(EQUIV_PAIRED_$(2)) $(4) \
+  $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --clock ,$(EQUIV_CLOCKS_$(1))) \
+  --hold-low scan_en --remove-output scan_out \
+  $(if $(filter $(2),$(EQUIV_STITCHED)),$(addprefix --tie ,$(EQUIV_TIES_$(1)))) \
+  --wall $(EQUIV_WALL_S) --threads $(EQUIV_THREADS)
+endef
+
+# Job of a step: $(1) design, $(2) step, $(3) job name, $(4) further options of prepare.py
 define equivalence_job
 $(BUILD)/$(1)/equiv/$(3).yaml: $(BUILD)/$(1)/$$(EQUIV_NETLIST_$(2)) $(BUILD)/$(1)/equiv/in/ref.v \
   tools/equiv/prepare.py $$(if $$(EQUIV_GOLDEN_$(2)),$(BUILD)/$(1)/equiv/$$(EQUIV_GOLDEN_$(2)).yaml) FORCE
-	@python3 tools/equiv/prepare.py --top $(1) --netlist $(BUILD)/$(1)/$$(EQUIV_NETLIST_$(2)) \
-	  --folder $(BUILD)/$(1)/equiv --job $(3).yaml --candidate in/$(3).v \
-	  --golden in/$$(or $$(EQUIV_GOLDEN_$(2)),ref).v $$(EQUIV_PAIRED_$(2)) $(4) \
-	  $$(addprefix --lib ,$$(EQUIV_LIBS)) $$(addprefix --clock ,$$(EQUIV_CLOCKS_$(1))) \
-	  --hold-low scan_en --remove-output scan_out \
-	  $$(if $$(filter $(2),$(EQUIV_STITCHED)),$$(addprefix --tie ,$$(EQUIV_TIES_$(1)))) \
-	  --wall $$(EQUIV_WALL_S) --threads $$(EQUIV_THREADS)
+	@$$(call equivalence_prepare,$(1),$(2),$(3),$(4))
 endef
 
 # Run of a job: $(1) design, $(2) job name
@@ -101,7 +106,7 @@ endef
 
 # Selftest of a step: $(1) design, $(2) step
 # The candidate gets one AND gate before a flip-flop changed to an OR gate, and only a difference
-# (exit 1) passes, or the undecided answer above where the step is listed there.
+# (exit 1) passes.
 define equivalence_selftest
 $(call equivalence_job,$(1),$(2),$(2).planted,--plant-difference $$(if $$(EQUIV_PLANT_PORT_$(1)),--plant-port '$$(EQUIV_PLANT_PORT_$(1))'))
 
@@ -111,19 +116,34 @@ equiv-selftest-$(1)-$(2): $(BUILD)/$(1)/equiv/$(2).planted.yaml
 	@($(call equivalence_run,$(1),$(2).planted)); \
 	  status=$$$$?; log=$$$$(realpath $(BUILD)/$(1)/equiv)/$(2).planted.log; grep -h "Verdict" $$$$log; \
 	  if [ $$$$status -eq 1 ]; then echo "equiv selftest $(1) $(2): PASS (difference found)"; \
-	$(if $(filter $(2),$(EQUIV_PLANT_UNDECIDED)),\
-	  elif [ $$$$status -eq 2 ] && grep -qF "$(EQUIV_PLANT_UNDECIDED_REASON)" $$$$log && \
-	    ! python3 scripts/pending.py --pending $(EQUIV_PENDING) --key equiv/$(1); then \
-	    echo "equiv selftest $(1) $(2): PASS (no answer on the clock gates' copies fails the step)"; ) \
 	  else echo "equiv selftest $(1) $(2): FAIL (eqcheck exit $$$$status, not a difference)"; exit 1; fi
+endef
+
+# Selftest of the fold of a step: $(1) design, $(2) step
+# One clock gate copy gets the enable of another gate, and only a refused job passes.
+define equivalence_fold_selftest
+.PHONY: equiv-selftest-$(1)-$(2)-fold
+equiv-selftest-$(1)-$(2)-fold: $(BUILD)/$(1)/$$(EQUIV_NETLIST_$(2)) $(BUILD)/$(1)/equiv/in/ref.v \
+  $$(if $$(EQUIV_GOLDEN_$(2)),$(BUILD)/$(1)/equiv/$$(EQUIV_GOLDEN_$(2)).yaml)
+	@echo "Preparing $(1), step $(2), with one clock gate copy on another enable"
+	@log=$(BUILD)/$(1)/equiv/$(2).miswired.log; \
+	  $$(call equivalence_prepare,$(1),$(2),$(2).miswired,--plant-copy-fault) > $$$$log 2>&1; \
+	  status=$$$$?; cat $$$$log; \
+	  if [ $$$$status -eq 1 ] && grep -qF "$(EQUIV_FOLD_REFUSAL)" $$$$log; \
+	  then echo "equiv selftest $(1) $(2) fold: PASS (copy refused)"; \
+	  else echo "equiv selftest $(1) $(2) fold: FAIL (prepare.py exit $$$$status)"; exit 1; fi
 endef
 
 $(foreach level,$(EQUIV_LEVELS),$(eval $(call equivalence_reference,$(level))))
 $(foreach level,$(EQUIV_LEVELS),$(foreach step,$(EQUIV_STEPS_$(level)),\
   $(eval $(call equivalence_step,$(level),$(step)))\
-  $(eval $(call equivalence_selftest,$(level),$(step)))))
+  $(eval $(call equivalence_selftest,$(level),$(step)))\
+  $(if $(filter --fold-gate-copies,$(EQUIV_PAIRED_$(step))),\
+    $(eval $(call equivalence_fold_selftest,$(level),$(step))))))
 
 .PHONY: $(foreach level,$(EQUIV_LEVELS),equiv-$(level)) equiv equiv-selftest
 $(foreach level,$(EQUIV_LEVELS),$(eval equiv-$(level): $(foreach step,$(EQUIV_STEPS_$(level)),equiv-$(level)-$(step))))
 equiv: $(foreach level,$(EQUIV_LEVELS),equiv-$(level))
-equiv-selftest: $(foreach level,$(EQUIV_LEVELS),$(foreach step,$(EQUIV_STEPS_$(level)),equiv-selftest-$(level)-$(step)))
+equiv-selftest: $(foreach level,$(EQUIV_LEVELS),$(foreach step,$(EQUIV_STEPS_$(level)),\
+  equiv-selftest-$(level)-$(step) \
+  $(if $(filter --fold-gate-copies,$(EQUIV_PAIRED_$(step))),equiv-selftest-$(level)-$(step)-fold)))

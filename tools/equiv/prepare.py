@@ -59,6 +59,56 @@ def tie_box_inputs(text, box, pins, widths):
     return text
 
 
+# Libraries
+BRACE = re.compile(r"[{}]")
+GROUP = re.compile(r"(\w+)\s*\(\s*\"?([^\")]*?)\"?\s*\)\s*$")
+ATTRIBUTE = re.compile(r"(\w+)\s*:\s*\"?([^\";]*?)\"?\s*;")
+
+
+def read_libraries(paths):
+    """The attributes of every cell, and the attributes of each of its pins."""
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as stream:
+            text = stream.read()
+        stack, previous = [], 0
+        for brace in BRACE.finditer(text):
+            segment = text[previous:brace.start()]
+            previous = brace.end()
+            if stack and stack[-1][0] in ("cell", "pin"):
+                stack[-1][2].append(segment)
+            if brace.group() == "{":
+                header = GROUP.search(segment)
+                stack.append((header.group(1), header.group(2), []) if header else ("", "", []))
+                continue
+            if not stack:
+                raise ValueError(f"{path} closes more groups than it opens")
+            group, name, parts = stack.pop()
+            if group == "pin" and stack and stack[-1][0] == "cell":
+                stack[-1][2].append((name, dict(ATTRIBUTE.findall("".join(parts)))))
+            elif group == "cell":
+                pins = dict(part for part in parts if isinstance(part, tuple))
+                attributes = {}
+                for part in parts:
+                    if isinstance(part, str):
+                        attributes.update(ATTRIBUTE.findall(part))
+                cells[name] = {"attributes": attributes, "pins": pins}
+        if stack:
+            raise ValueError(f"{path} ends inside a group")
+    return cells
+
+
+def box_cells(boxes_text):
+    """The black boxes as cells with the directions of their pins."""
+    cells = {}
+    for name, body in re.findall(r"module\s+(\w+)\s*\(.*?\);(.*?)endmodule", boxes_text, re.S):
+        ports = re.findall(r"^\s*(input|output|inout)\s+(?:\[[0-9]+:[0-9]+\]\s+)?(\w+)\s*;",
+                           body, re.M)
+        cells[name] = {"attributes": {}, "pins": {pin: {"direction": way} for way, pin in ports}}
+    return cells
+
+
 # Planted difference
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
 FLIP_FLOP = re.compile(r"DFF|SDF")
@@ -133,16 +183,7 @@ def gate_at_register(instances):
     raise ValueError("the netlist has no AND gate before a flip-flop to change")
 
 
-def library_cells(paths):
-    cells = set()
-    for path in paths:
-        opener = gzip.open if path.endswith(".gz") else open
-        with opener(path, "rt") as stream:
-            cells.update(re.findall(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", stream.read(), re.M))
-    return cells
-
-
-def plant_difference(text, port_pattern, libraries):
+def plant_difference(text, port_pattern, cells):
     """Change one AND gate before a flip-flop into the OR gate of the same size and flavour."""
     instances = list(INSTANCE.finditer(text))
     if port_pattern:
@@ -151,10 +192,147 @@ def plant_difference(text, port_pattern, libraries):
         gate, place = gate_at_register(instances)
     cell = gate.group(1)
     replacement = AND_CELL.sub(r"OR\1", cell, count=1)
-    if replacement not in library_cells(libraries):
+    if replacement not in cells:
         raise ValueError(f"the libraries have no {replacement} to put in place of {cell}")
     print(f"Changed {gate.group(2)} ({cell}) {place} into {replacement}")
     return text[:gate.start(1)] + replacement + text[gate.end(1):]
+
+
+# Clock gate copies
+COPY = re.compile(r"^(.*)_split[0-9]+$")
+GATE_ROLES = ("clock", "enable", "test", "out")
+
+
+def pin_nets(instance):
+    """Each pin and net of an instance, with concatenations taken apart bit by bit."""
+    for pin, value in re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", instance.group(3)):
+        if value.startswith("{"):
+            for net in re.findall(r"\\\S+|[^\s{},]+", value):
+                yield pin, net
+        elif value:
+            yield pin, value
+
+
+def instance_name(instance):
+    return instance.group(2).lstrip("\\").strip()
+
+
+def gate_roles(instance, cells):
+    """The kind of a library clock gate and its pins by role, or None for another cell."""
+    cell = cells.get(instance.group(1))
+    if cell is None or "clock_gating_integrated_cell" not in cell["attributes"]:
+        return None
+    pins = {}
+    for pin, attributes in cell["pins"].items():
+        for role in GATE_ROLES:
+            if attributes.get(f"clock_gate_{role}_pin") == "true":
+                pins[role] = pin
+    if "out" not in pins or "clock" not in pins:
+        raise ValueError(f"the clock gate {instance.group(1)} has no marked clock or output pin")
+    return cell["attributes"]["clock_gating_integrated_cell"], pins
+
+
+class Buffers:
+    """The nets from which a net is driven through buffers alone."""
+
+    def __init__(self, instances, cells):
+        self.cells = cells
+        self.drivers = {}
+        for instance in instances:
+            pins = cells.get(instance.group(1), {}).get("pins", {})
+            for pin, net in pin_nets(instance):
+                if pins.get(pin, {}).get("direction") != "input":
+                    self.drivers.setdefault(net, []).append((instance, pin))
+
+    def buffer_input(self, net):
+        """The net that a lone buffer drives onto net, or None."""
+        if len(self.drivers.get(net, [])) != 1:
+            return None
+        instance, pin = self.drivers[net][0]
+        pins = self.cells.get(instance.group(1), {}).get("pins", {})
+        inputs = [name for name, values in pins.items() if values.get("direction") == "input"]
+        outputs = [name for name, values in pins.items() if values.get("direction") == "output"]
+        if len(inputs) != 1 or outputs != [pin]:
+            return None
+        if pins[pin].get("function", "").replace(" ", "").strip("()") != inputs[0]:
+            return None
+        return connections(instance).get(inputs[0])
+
+    def sources(self, net):
+        chain = [net]
+        while (net := self.buffer_input(net)) is not None and net not in chain:
+            chain.append(net)
+        return chain
+
+
+def fold_gate_copies(text, cells):
+    """Drive the output of each copy of a clock gate from the output of the gate it copies.
+
+    A copy is named after its gate with _splitN and must be of the same kind, with its clock,
+    enable and test pins on the gate's nets or on nets buffered from them."""
+    instances = [instance for instance in INSTANCE.finditer(text) if instance.group(1) != "module"]
+    by_name = {instance_name(instance): instance for instance in instances}
+    buffers = Buffers(instances, cells)
+    folds = []
+    for name, copy in by_name.items():
+        match = COPY.match(name)
+        copy_roles = gate_roles(copy, cells)
+        if not match or copy_roles is None:
+            continue
+        gate_name = match.group(1)
+        gate = by_name.get(gate_name)
+        if gate is None or gate_roles(gate, cells) is None:
+            raise ValueError(f"the clock gate copy {name} has no clock gate {gate_name}")
+        if gate_roles(gate, cells) != copy_roles:
+            raise ValueError(f"the clock gate copy {name} is not of the kind of {gate_name}")
+        copy_pins, gate_pins = connections(copy), connections(gate)
+        for role in ("clock", "enable", "test"):
+            pin = copy_roles[1].get(role)
+            if pin is None:
+                continue
+            copy_net, gate_net = copy_pins.get(pin), gate_pins.get(pin)
+            if not copy_net or not gate_net or \
+                    not set(buffers.sources(copy_net)) & set(buffers.sources(gate_net)):
+                raise ValueError(f"the {pin} pin of the clock gate copy {name} ({copy_net}) is not "
+                                 f"on the net of {gate_name} ({gate_net}) or buffered from it")
+        pin = copy_roles[1]["out"]
+        copy_net, gate_net = copy_pins.get(pin), gate_pins.get(pin)
+        if not copy_net or not gate_net or len(buffers.drivers.get(copy_net, [])) != 1:
+            raise ValueError(f"the {pin} net of the clock gate copy {name} is not its own alone")
+        folds.append((copy, copy_net, gate_net, name, gate_name))
+
+    pieces, position = [], 0
+    for copy, copy_net, gate_net, _, _ in sorted(folds, key=lambda fold: fold[0].start()):
+        pieces += [text[position:copy.start()], f"\n assign {copy_net} = {gate_net} ;"]
+        position = copy.end()
+    pieces.append(text[position:])
+    return "".join(pieces), [(name, gate_name) for _, _, _, name, gate_name in folds]
+
+
+def rewire_copy_enable(text, cells):
+    """Put the enable pin of the first clock gate copy on the enable net of another gate."""
+    instances = [instance for instance in INSTANCE.finditer(text) if instance.group(1) != "module"]
+    gates = [instance for instance in instances if gate_roles(instance, cells)]
+    for copy in gates:
+        match = COPY.match(instance_name(copy))
+        if not match:
+            continue
+        pin = gate_roles(copy, cells)[1].get("enable")
+        own = connections(copy).get(pin)
+        if not own:
+            continue
+        for other in gates:
+            net = connections(other).get(pin)
+            if instance_name(other) != match.group(1) and not COPY.match(instance_name(other)) \
+                    and net and net != own:
+                body, count = re.subn(rf"\.{pin}\(\s*{re.escape(own)}\s*\)", f".{pin}({net})",
+                                      copy.group(0))
+                if count != 1:
+                    break
+                print(f"Moved {pin} of {instance_name(copy)} from {own} to {net}, the enable of "
+                      f"{instance_name(other)}")
+                return text[:copy.start()] + body + text[copy.end():]
+    raise ValueError("the netlist has no clock gate copy to move to another enable")
 
 
 # Job
@@ -162,9 +340,13 @@ def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
 
-def write_job(path, arguments, golden, boxes, candidate):
+def write_job(path, arguments, golden, boxes, candidate, folds):
     stem = os.path.splitext(os.path.basename(path))[0]
-    lines = [
+    lines = []
+    if folds is not None:
+        count = len(folds)
+        lines.append(f"# Clock gate copies folded into their gates: {count}, see {candidate}.folds")
+    lines += [
         "input_paths:",
         f"  - {quoted([golden, boxes])}",
         f"  - {quoted([candidate, boxes])}",
@@ -173,7 +355,8 @@ def write_job(path, arguments, golden, boxes, candidate):
         f"liberty_files: {quoted(arguments.lib)}",
     ]
     # Against a netlist of the same synthesis every register has a partner of its own name, so the
-    # registers are compared one to one. The layout's copies of a clock gate stand for that gate.
+    # registers are compared one to one. Copies of a clock gate are folded into it beforehand, which
+    # takes their latches to power up alike, and the key keeps that assumption in the verdict.
     if arguments.pair_registers:
         lines += ["registers: paired", "cloned_gates: allow"]
     else:
@@ -209,6 +392,10 @@ def main():
                         help="change one gate of the candidate, for the selftest")
     parser.add_argument("--plant-port", metavar="PATTERN",
                         help="change the gate before the register of an output port that matches")
+    parser.add_argument("--fold-gate-copies", action="store_true",
+                        help="drive each copy of a clock gate from the gate it copies")
+    parser.add_argument("--plant-copy-fault", action="store_true",
+                        help="move one clock gate copy to another enable, for the fold's selftest")
     parser.add_argument("--lib", action="append", default=[], help="a Liberty file")
     parser.add_argument("--clock", action="append", default=[], help="a clock port")
     parser.add_argument("--hold-low", action="append", default=[], help="an input held at 0")
@@ -226,6 +413,9 @@ def main():
     if arguments.plant_port and not arguments.plant_difference:
         print("ERROR: --plant-port goes with --plant-difference")
         return 1
+    if arguments.plant_copy_fault and not arguments.fold_gate_copies:
+        print("ERROR: --plant-copy-fault goes with --fold-gate-copies")
+        return 1
 
     try:
         boxes = os.path.join("in", "ref.v.boxes")
@@ -237,21 +427,36 @@ def main():
         for port in arguments.remove_output:
             text = remove_output(text, port)
             print(f"Took {port} off the candidate")
+        with open(os.path.join(arguments.folder, boxes)) as stream:
+            boxes_text = stream.read()
         if arguments.tie:
-            with open(os.path.join(arguments.folder, boxes)) as stream:
-                boxes_text = stream.read()
             by_box = {}
             for item in arguments.tie:
                 box, pin = item.split(".")
                 by_box.setdefault(box, []).append(pin)
             for box, pins in by_box.items():
                 text = tie_box_inputs(text, box, pins, box_input_widths(boxes_text, box))
+        cells = {}
+        if arguments.plant_difference or arguments.fold_gate_copies:
+            cells = read_libraries(arguments.lib)
+            cells.update(box_cells(boxes_text))
         if arguments.plant_difference:
-            text = plant_difference(text, arguments.plant_port, arguments.lib)
+            text = plant_difference(text, arguments.plant_port, cells)
+
+        # Fold the clock gate copies
+        folds = None
+        if arguments.fold_gate_copies:
+            if arguments.plant_copy_fault:
+                text = rewire_copy_enable(text, cells)
+            text, folds = fold_gate_copies(text, cells)
+            with open(os.path.join(arguments.folder, candidate + ".folds"), "w") as stream:
+                stream.writelines(f"{copy} {gate}\n" for copy, gate in folds)
+            print(f"Folded {len(folds)} clock gate copies into their gates")
+
         with open(os.path.join(arguments.folder, candidate), "w") as stream:
             stream.write(text)
         write_job(os.path.join(arguments.folder, arguments.job), arguments, arguments.golden, boxes,
-                  candidate)
+                  candidate, folds)
     except (OSError, ValueError) as error:
         print(f"ERROR: {error}")
         return 1
