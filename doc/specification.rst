@@ -154,10 +154,13 @@ which runs from TX to OUT with the slice, block and row of each lookup. Every lo
 valid high while the core is out of reset therefore returns one result, whether it hits,
 misses, loses a collision or matches no block.
 
-Each station registers its own pair's results at RM. For each port, the station delays the pair's
-valids from SP to PS, and its RM registers load the west or the east slice's result at the edge
-after that slice's PS registers took the port's lookup. A flag per port records that the station
-holds the port's result.
+Each station keeps a copy of the SP registers for each slice of its pair, beside that slice's
+pins. A copy loads a port's fields only when the port's lookup goes to its slice, and a slice reads
+its fields only with its valid. The station also registers each slice's results at RM, in registers
+of that slice's own beside its pins. For each port, the station delays the pair's valids from SP to
+PS, and the west or the east RM registers load the slice's result at the edge after that slice's
+PS registers took the port's lookup. A flag per port and side records that the station holds the
+port's result from that side.
 
 .. list-table::
    :header-rows: 1
@@ -166,24 +169,30 @@ holds the port's result.
    * - Station register at RM
      - Bits
      - Loads
-   * - ``merge_hit``, ``merge_action``, ``merge_ecc_error``, ``merge_corrected``
+   * - ``west_merge_*`` (hit, action, ECC flag, corrected)
      - 4 x 35
      - On a gated clock of its own for each port, when the port's lookup was served by the west
-       or the east slice
-   * - ``merge_select``
-     - 4
+       slice
+   * - ``east_merge_*``
+     - 4 x 35
+     - The same for the east slice
+   * - ``merge_west``, ``merge_east``
+     - 2 x 4
      - Every cycle, cleared by reset
 
 The four stations' RM registers then merge on their way north. For each port, every station passes
-its own RM registers when its flag is set and the merge arriving from the south otherwise, and
+its west or east RM registers when that side's flag is set and the merge arriving from the south
+otherwise (a port's lookup is served by one slice at most, so the two flags never rise together), and
 pair 0 takes zero from the south. The chain is re-driven in each station, so only 140 wires run
 between stations, and the north end loads it straight into the OUT registers, masked by the
 record's valid and served bits. The selects come from the delayed valids rather than an OR, because
 a gated slice and an RM register that is not loaded both hold their last values.
 
-RM takes 576 flip-flops in the four stations (4 x 144), which is 436 more than one set of 140 at
-the north end. In exchange, the cycle from PS to RM crosses only the 60 um from a slice to its
-station.
+RM takes 1,152 flip-flops in the four stations (4 x 288), which is 1,012 more than one set of 140
+at the north end, and the SP copies take 2,140 more than one set for each pair. In exchange, a slice
+pin's path outside the slice runs only a few microns to or from a register of its own, so the top
+keeps the slice's budgets (Integration notes, section Budgets at the slice boundary), and the
+cycle from RM to OUT carries the chain's length instead.
 
 Collisions
 ==========
@@ -544,7 +553,7 @@ pipeline and the register port's handshake.
 #. Each edge at which the synchroniser samples ``rst_n`` low gives one edge of core reset, two edges
    later. A pin that changes inside an edge's setup and hold window may be taken at that edge or at
    the next.
-#. The top's registers clear from edge A+2. The station's reset flop follows at edge A+2, the
+#. The top's registers clear from edge A+2. The station's reset flops (one for each slice) follow at edge A+2, the
    slice's own reset flop at A+3, and the slice's registers clear from edge A+4.
 #. The pool counts as reset only when the slices' registers have cleared while the top is still
    held, so that no slice clears after the top has started new work. The core reset must therefore
@@ -593,8 +602,8 @@ Each slice has a clock gate (``mpa_clock_gate``) at its clock entry, with its te
 ``scan_en``. Its enable is the slice's ``clock_enable``, driven from a station flop. The top raises
 it in every cycle in which a lookup or write is in or entering the slice's stages (PI to PS), until
 the slice has drained, and during reset and for 3 cycles after. The gate stands at the root of the
-slice's tree, about 300 ps ahead of the slice's registers, so the enable has only 150 ps outside the
-slice (section Clock trees).
+slice's tree, about 300 ps ahead of the slice's registers, so the enable has less time outside the
+slice than the requests (section Clock trees).
 
 Inside the slice, each block lane has a second gate on its two macros, enabled only in the cycles in
 which a lookup or the write at PI addresses that block. The macro's Liberty charges 1.345 pJ on each
@@ -666,21 +675,21 @@ transfer, 9,291 of the top's 9,935 flip-flops are not clocked.
      - Zero-fill, or any slot valid
      - 1 x 139
    * - ``mpa_spine_station``
-     - SP lookup fields of a port, each station
-     - The port's valid to either slice of the pair
-     - 16 x 99
+     - SP lookup fields of a port, for each slice
+     - The port's valid to that slice
+     - 32 x 99
    * - ``mpa_spine_station``
-     - SP write fields, each station
-     - Write to either slice of the pair
-     - 4 x 139
+     - SP write fields, for each slice
+     - Write to that slice
+     - 8 x 139
    * - ``mpa_result_merge``
      - Record block and row of a stage (SP to RM)
      - Any port served in the stage before
      - 8 x 56
    * - ``mpa_spine_station``
-     - RM results of a port, in each station
-     - The port's select at PS
-     - 16 x 35
+     - RM results of a port, for each slice
+     - The port's select of that slice at PS
+     - 32 x 35
    * - ``mpa_result_merge``
      - OUT action pointers, event blocks and rows
      - Any port valid at RM
@@ -753,9 +762,9 @@ the point that clocks its macros nearest the registers' mean arrival. Without th
 clocked 60 to 100 ps after the registers, and every macro input needs a chain of hold buffers.
 
 The slice's ``clock_enable`` meets the entry gate at the root of the tree, about 300 ps ahead of the
-registers, and the gate wants the enable about 120 ps before the edge at SS. The enable therefore has
-150 ps outside the slice, against 200 ps for the requests. The station flop that drives it stands
-beside the slice and needs about 130 ps to reach the pin.
+registers, and the gate wants the enable about 100 ps before the edge at SS. The enable therefore has
+less time outside the slice than the requests (Integration notes, section Budgets at the slice
+boundary). The station flop that drives it stands beside the slice's pin.
 
 ``cfg_clk`` has its own small tree over the register port's ``cfg_clk`` side at the south end of the
 spine.
@@ -882,8 +891,8 @@ scan pins enter on the south edge within about 60 um of its centre, and results 
 centre of the north edge.
 
 In the spine, the port registers stand at their pins, translation, descriptors, allocation engine,
-write path and register port fill the southern half, a station with its pair's SP and RM registers
-stands beside each pair at the height of the slices' pins, and the result registers (OUT) stand at
+write path and register port fill the southern half, a station beside each pair has the SP and RM
+registers of each slice at that slice's pins, and the result registers (OUT) stand at
 the north end. The placer spreads the logic at a density of 0.35, since at 0.55 it packed
 translation into 140 um of the spine, where global routing overfilled the horizontal layers (Pool
 spine floorplan in runs/). The request bundle runs north in the spine on M5 and M7. The result

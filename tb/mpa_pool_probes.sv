@@ -10,7 +10,9 @@ module mpa_station_probe #(
   input logic [PORTS-1:0] west_valid,
   input logic [PORTS-1:0] east_valid,
   input logic             write_west,
-  input logic             write_east
+  input logic             write_east,
+  input logic [PORTS-1:0] merge_west,
+  input logic [PORTS-1:0] merge_east
 );
 
   bit armed;
@@ -20,11 +22,18 @@ module mpa_station_probe #(
 
   // Check in the low phase after each edge that the reset acted on
   always @(negedge clk) begin
-    if (armed && reset_seen && (west_valid !== '0 || east_valid !== '0 || write_west !== 1'b0 || write_east !== 1'b0))
-      mpa_pool_tb.fail($sformatf("%m: west_valid %b east_valid %b write_west %b write_east %b after a reset edge",
-                                 west_valid, east_valid, write_west, write_east));
+    if (armed && reset_seen && (west_valid !== '0 || east_valid !== '0 || write_west !== 1'b0 || write_east !== 1'b0
+                                || merge_west !== '0 || merge_east !== '0))
+      mpa_pool_tb.fail($sformatf("%m: west_valid %b east_valid %b write_west %b write_east %b merge_west %b merge_east %b after a reset edge",
+                                 west_valid, east_valid, write_west, write_east, merge_west, merge_east));
     reset_seen = reset === 1'b1;
     armed = 1'b1;
+  end
+
+  // Check that no port takes a result from both slices of the pair
+  always @(negedge clk) begin
+    if (armed && (merge_west & merge_east) !== '0)
+      mpa_pool_tb.fail($sformatf("%m: merge_west %b and merge_east %b select both slices", merge_west, merge_east));
   end
 
 endmodule
@@ -111,7 +120,9 @@ bind mpa_spine_station mpa_station_probe #(.PORTS(PORTS)) u_station_probe (
   .west_valid (west_valid),
   .east_valid (east_valid),
   .write_west (write_west),
-  .write_east (write_east)
+  .write_east (write_east),
+  .merge_west (merge_west),
+  .merge_east (merge_east)
 );
 
 bind mpa_block_lane mpa_lane_probe #(.PORTS(PORTS), .RESULT_BITS($bits(result))) u_lane_probe (
