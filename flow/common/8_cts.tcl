@@ -236,8 +236,11 @@ if {[llength $detached]} {
 # The tree builder balances a block's clock pin by the insertion delay of its timing view, but
 # the registers beside it end up later than that by up to 120 ps. Buffers on the block's clock pin
 # delay it until its registers, at the pin's arrival plus the view's insertion delay, meet the
-# mean arrival of its partner registers.
+# mean arrival of its partner registers, or block_clock_lag after it.
 if {[info exists block_clock_partners] && [llength $block_clock_partners]} {
+  if {![info exists block_clock_lag]} {
+    set block_clock_lag 0
+  }
   estimate_parasitics -placement
   set insertion [block_insertion_delay]
   puts [format "Insertion delay of the blocks' view %.1f ps" $insertion]
@@ -253,7 +256,7 @@ if {[info exists block_clock_partners] && [llength $block_clock_partners]} {
     if {![llength $arrivals]} {
       error "no register matches $partner_pattern"
     }
-    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $insertion}]
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $insertion + $block_clock_lag}]
     set clock_pin [get_pins $block_name/clk]
     set arrival [get_property $clock_pin arrival_max_rise]
     set added 0

@@ -32,12 +32,12 @@ proc slice_pins_reached {net} {
 }
 
 # Move the station registers beside the slice pins that they drive
-# A slice takes its requests 200 ps after the clock, while the hop from translation up the spine
-# to a station has the whole cycle. The placer weighs both hops alike and leaves a northern
-# station's registers halfway down the spine, so each flip-flop that drives slice inputs is put
-# level with its pins and held there while the other cells settle. One that feeds both slices of
-# its pair takes the next of several columns across the spine, which spreads the wires to the two
-# pin edges over the spine's width. One that feeds one slice stands by that slice's edge.
+# A slice takes its requests within its budget after the clock, while the hop from translation up
+# the spine to a station has the whole cycle. The placer weighs both hops alike and leaves a
+# northern station's registers halfway down the spine, so each flip-flop that drives slice inputs
+# is put level with its pins and held there while the other cells settle. One that feeds one slice
+# stands by that slice's edge. One that fed both slices of its pair would take the next of several
+# columns across the spine, which spreads the wires to the two pin edges over the spine's width.
 set block [ord::get_db_block]
 set margin [ord::microns_to_dbu 2.0]
 set slice_width [[[ord::get_db] findMaster $slice_master] getWidth]
@@ -78,6 +78,105 @@ foreach target [lsort -integer -index 2 $targets] {
   lappend moved $inst
 }
 puts "Moved [llength $moved] station registers beside the slice pins"
+
+# Give the station registers that launch into the slices a stronger scan flip-flop
+# The slice's budgets count the station flop's clock to output and its inverter against the
+# slice's own paths, and a single-drive flop with the scan chain on its output takes up to 158 ps
+# at SS. The flavour stays as synthesis chose it, and the inverters are held, since the repair of
+# slews would size them down again.
+proc stronger_master {name from to} {
+  if {![regsub "^${from}_" $name "${to}_" stronger]} {
+    return ""
+  }
+  set master [[ord::get_db] findMaster $stronger]
+  if {$master eq "NULL"} {
+    error "no master $stronger for $name"
+  }
+  return $master
+}
+set upsized 0
+foreach target $targets {
+  set inst [lindex $target 0]
+  foreach {from to} {SDFHx1 SDFHx3 SDFHx2 SDFHx3} {
+    set master [stronger_master [[$inst getMaster] getName] $from $to]
+    if {$master ne ""} {
+      $inst swapMaster $master
+      incr upsized
+    }
+  }
+  foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    foreach {from to} {INVx1 INVx3 INVx2 INVx3} {
+      set master [stronger_master [[$load getMaster] getName] $from $to]
+      if {$master ne "" && [llength [slice_pins_reached [[$load findITerm Y] getNet]]]} {
+        $load swapMaster $master
+        $load setDoNotTouch 1
+        incr upsized
+      }
+    }
+  }
+}
+puts "Gave $upsized station flip-flops and inverters before the slice pins a stronger drive"
+
+# Move the RM registers beside the slice pins that drive them
+# Each flip-flop that a slice output reaches through buffers and inverters is put level with that
+# pin, halfway between the slice's edge and the middle of the spine, where the wire to it absorbs
+# the hold that the slice's early outputs would otherwise take as buffers. The chain from RM to OUT
+# has one cycle for the whole height of the die, so no RM register stands further than
+# result_chain_reach from the north edge, and pair 0's results cross the rest of the way inside
+# their budget. These flip-flops launch the chain, so they take the stronger drive too.
+proc slice_output_reached {net} {
+  global slice_master
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {$master_name eq $slice_master} {
+      return $driver
+    }
+    if {![string match BUF* $master_name] && ![string match INV* $master_name]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+}
+set chain_south [expr {[[$block getDieArea] yMax] - [ord::microns_to_dbu $result_chain_reach]}]
+set result_registers 0
+foreach inst [$block getInsts] {
+  set data [$inst findITerm D]
+  if {$data eq "NULL" || [$inst findITerm CLK] eq "NULL" || [$data getNet] eq "NULL"} continue
+  set pin [slice_output_reached [$data getNet]]
+  if {$pin eq ""} continue
+  lassign [$pin getAvgXY] found x y
+  set width [[$inst getMaster] getWidth]
+  set x [expr {($x + $centre_x) / 2 - $width / 2}]
+  set y [expr {max($y, $chain_south)}]
+  $inst setLocation [expr {int($x)}] $y
+  foreach {from to} {SDFHx1 SDFHx3 SDFHx2 SDFHx3} {
+    set master [stronger_master [[$inst getMaster] getName] $from $to]
+    if {$master ne ""} {
+      $inst swapMaster $master
+    }
+  }
+  lappend moved $inst
+  incr result_registers
+}
+if {!$result_registers} {
+  error "no flip-flop takes a slice output"
+}
+puts "Moved $result_registers RM registers beside the slice pins"
 
 # Move the port registers beside their pins
 # An input has 330 or 370 ps outside the pool, and an output 300 or 370 ps, which leaves no time

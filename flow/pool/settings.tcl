@@ -91,6 +91,12 @@ set block_clock_partners {
   upper_pairs.u_slice6 g_station?3?.* upper_pairs.u_slice7 g_station?3?.*
 }
 set block_clock_tolerance 10
+# The station registers that launch into a slice are clocked later than the station's mean, and
+# the routed tree ends up to 31 ps earlier at the slices than the placed one, so each slice is aimed
+# 15 ps after its partners. The inputs' time outside the
+# slice shrinks by as much, and the results', which have more room, grows by as much. At 25 ps
+# the inputs' shortest paths fell 3.6 ps under the slices' registers' clock at FF.
+set block_clock_lag 15
 set block_clock_max_cells 6
 set block_clock_delay_cell BUFx4_ASAP7_75t_R
 proc block_insertion_delay {} {
@@ -154,6 +160,9 @@ set tap_distance 25
 # The flip-flops at the ports stand this far inside the edge. The clock and reset pins have no
 # port register of their own (their synchronisers stay with the logic that they reset).
 set port_register_inset 4.0
+
+# RM registers stand within this distance of the north edge, where OUT stands (5_gpl.tcl)
+set result_chain_reach 300.0
 set port_register_skip {clk cfg_clk rst_n cfg_rst_n scan_en}
 
 # Placement
