@@ -79,8 +79,10 @@ def read_budgets(path):
 
 
 def budget_of(pin, direction, budgets):
+    """Budget of a pin, matched like the sign-off configuration by its own or its bus's name."""
+    bus = re.sub(r"\[\d+\]$", "", pin)
     for pattern, sides in budgets:
-        if fnmatch.fnmatchcase(pin, pattern) and direction in sides:
+        if (fnmatch.fnmatchcase(pin, pattern) or fnmatch.fnmatchcase(bus, pattern)) and direction in sides:
             return sides[direction]
     return None
 

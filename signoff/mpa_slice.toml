@@ -19,51 +19,108 @@ stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by place after global placement"
 
 # Port budgets
-# The slice's budgets follow from the top floorplan and are not locked. The functional SDC derives
-# them (its section Port budgets): 200 ps outside the slice on requests, 150 ps on the clock enable
-# and 300 ps on results.
+# The slice's budgets follow from the top floorplan and are not locked. The integration notes
+# derive them (Budgets at the slice boundary), and the functional SDC gives the same figures. Each
+# row gives the least and the most time outside the slice, counted from the mean clock arrival at
+# its registers.
 [[timing.port]]
-name = "lookup*"
+name = "lookup*_key"
 modes = ["func"]
-input_ns = [0.0, 0.200]
+input_ns = [-0.010, 0.320]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
-name = "write_*"
+name = "lookup*_row"
 modes = ["func"]
-input_ns = [0.0, 0.200]
+input_ns = [-0.010, 0.320]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# The clock enable meets the entry gate at the root of the tree, so it has less time outside.
+[[timing.port]]
+name = "write_data*"
+modes = ["func"]
+input_ns = [-0.010, 0.320]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "write_row*"
+modes = ["func"]
+input_ns = [-0.010, 0.320]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# The valids and block numbers feed the slice's grant decode, so they have less time outside.
+[[timing.port]]
+name = "lookup*_valid"
+modes = ["func"]
+input_ns = [-0.010, 0.245]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "lookup*_block"
+modes = ["func"]
+input_ns = [-0.010, 0.245]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "write_valid"
+modes = ["func"]
+input_ns = [-0.010, 0.245]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "write_block*"
+modes = ["func"]
+input_ns = [-0.010, 0.245]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# The clock enable meets the entry gate at the root of the tree.
 [[timing.port]]
 name = "clock_enable"
 modes = ["func"]
-input_ns = [0.0, 0.150]
+input_ns = [-0.010, 0.235]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "reset"
 modes = ["func"]
-input_ns = [0.0, 0.200]
+input_ns = [-0.010, 0.320]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
 [[timing.port]]
 name = "result*"
 modes = ["func"]
-output_ns = [0.0, 0.300]
+output_ns = [-0.020, 0.380]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Scan ports carry no data outside shift and keep a nominal budget there.
+# Scan ports carry no data outside shift, and scan_en is held low in the functional mode.
 [[timing.port]]
-name = "scan_*"
+name = "scan_in*"
+modes = ["func"]
+input_ns = [-0.010, 0.340]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [-0.025, 0.340]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 0.100]
-output_ns = [0.0, 0.100]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

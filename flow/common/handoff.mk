@@ -139,7 +139,7 @@ budget-figures-selftest: $(foreach corner,$(BUDGET_CORNERS),$(BUDGETS)/$(corner)
 	@rm -rf $(BUDGET_TRIAL)
 	@mkdir -p $(BUDGET_TRIAL)
 	@sed -E 's/^(input|output)_ns = .*/\1_ns = [-1.0, 1.0]/' signoff/mpa_slice.toml > $(BUDGET_TRIAL)/wide.toml
-	@sed '/^name = "lookup\*"/,/^$$/s/^input_ns = .*/input_ns = [-1.0, 0.0]/' $(BUDGET_TRIAL)/wide.toml \
+	@sed '/^name = "lookup\*_key"/,/^$$/s/^input_ns = .*/input_ns = [-1.0, 0.0]/' $(BUDGET_TRIAL)/wide.toml \
 	  > $(BUDGET_TRIAL)/tight.toml
 	@sed '/^name = "result\*"/,/^$$/s/^output_ns = .*/output_ns = [0.5, 1.0]/' $(BUDGET_TRIAL)/wide.toml \
 	  > $(BUDGET_TRIAL)/high.toml
