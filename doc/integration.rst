@@ -163,33 +163,177 @@ reset lengths below.
 Budgets at the slice boundary
 =============================
 
-The slice was signed off with these budgets outside it, counted from the mean clock arrival at the
-slice's registers. They follow from the top's floorplan, where each slice's neighbours are its
-pair's station in the spine.
+The slice is signed off with a maximum and a minimum time outside each of its pins, counted from
+the mean clock arrival at its registers. The top keeps both on every pin of every slice. Each slice
+pin has a station register of its own beside it: the station holds a copy of the SP registers and
+a reset flop for each slice of its pair at that slice's pins, and an RM register for each slice's
+results between those pins and the middle of the spine (Specification, section Lookup pipeline).
+An input's time outside is then the station flop's clock against the slice's registers, its clock
+to output and an inverter. An output's is the wire to its RM register, that register's setup and
+its clock against the slice's registers. No merge gate stands on either side.
 
-.. list-table::
+The budgets below are derived from the final floorplan. For each pin group the table gives the
+terms of the top's worst pin at SS, the budget, and the margin that each level keeps: the top's is
+the budget less its worst pin, and the slice's is its own worst slack at that budget, which is its
+share of the period after the uncertainty and setup. The figures come from ``make budget-figures``
+and from the layout's timer on the routed slice with its functional constraints, on the layouts of
+commit ``016294d``. The top's figures are
+*estimates*, because the top times the slices by their view.
+
+.. list-table:: Maximum budgets and their derivation at SS (ps)
    :header-rows: 1
-   :widths: 24 14 62
+   :widths: 20 11 11 11 11 9 10 9 8
 
    * - Pins
-     - Outside
-     - Derivation
-   * - ``lookup*``, ``write_*``, ``reset``
-     - 200 ps
-     - A station flop (about 60 ps from clock to output at SS) drives both slices of its pair over
-       up to 70 um with one repeater (about 80 ps), with 60 ps for the skew between the levels.
-       The slice keeps 515 ps for its input buffers and the decode into its PI registers.
+     - Launch clock against slice registers
+     - Clock to output
+     - Inverter and wire
+     - Worst outside
+     - Budget
+     - Top's margin
+     - Slice's slack
+     - Pins
+   * - ``lookup*_key``
+     - +47.3
+     - 146.1
+     - 28.2
+     - 221.6
+     - 320
+     - 98.4
+     - 38.8
+     - 2,816
+   * - ``lookup*_row``
+     - +41.6
+     - 146.7
+     - 27.2
+     - 215.5
+     - 320
+     - 104.5
+     - 28.7
+     - 256
+   * - ``write_data*``
+     - +40.2
+     - 143.8
+     - 44.9
+     - 228.9
+     - 320
+     - 91.1
+     - 15.0
+     - 1,024
+   * - ``write_row*``
+     - +37.1
+     - 158.2
+     - 49.4
+     - 244.7
+     - 320
+     - 75.3
+     - 67.0
+     - 64
+   * - ``reset``
+     - +21.6
+     - 170.9
+     - 30.6
+     - 223.1
+     - 320
+     - 96.9
+     - 115.0
+     - 8
+   * - ``lookup*_valid``
+     - +45.3
+     - 142.5
+     - 29.8
+     - 217.6
+     - 245
+     - 27.4
+     - 11.0
+     - 32
+   * - ``lookup*_block``
+     - +42.9
+     - 137.1
+     - 18.3
+     - 198.3
+     - 245
+     - 46.7
+     - 11.5
+     - 96
+   * - ``write_valid``
+     - +46.3
+     - 162.6
+     - 29.8
+     - 238.7
+     - 245
+     - 6.3
+     - 17.9
+     - 8
+   * - ``write_block*``
+     - +41.3
+     - 143.7
+     - 20.8
+     - 205.8
+     - 245
+     - 39.2
+     - 49.4
+     - 24
    * - ``clock_enable``
-     - 150 ps
-     - The entry gate stands at the root of the slice's tree, about 300 ps ahead of the
-       registers, and wants its enable about 120 ps before the edge at SS.
+     - +41.9
+     - 152.2
+     - 32.8
+     - 226.9
+     - 235
+     - 8.1
+     - 21.0
+     - 8
    * - ``result*``
-     - 300 ps
-     - The station merges the pair's two slices and registers the result at RM, about 150 ps
-       from the pin. The slice keeps 415 ps after its PS registers.
-   * - ``scan_*``
-     - 100 ps in func, 3 ns in shift
-     - The chains carry no data outside shift. In shift the clock is 10 ns.
+     - 67.4 (setup and clock)
+     - --
+     - 282.6 (3 repeaters, 181 um)
+     - 350.0
+     - 380
+     - 30.0
+     - 79.5
+     - 1,120
+   * - ``scan_in*``
+     - +46.1
+     - 133.9
+     - 1.4
+     - 181.4
+     - 340
+     - 158.6
+     - 76.4
+     - 32
+   * - ``scan_out*``
+     - 59.6 (setup and clock)
+     - --
+     - 113.5 (3 repeaters)
+     - 173.1
+     - 340
+     - 166.9
+     - 75.4
+     - 32
+
+The key, row and write data go straight into the slice's PI registers, and so does the reset into
+its reset flop, so they take the longest budget. The valids and block numbers feed the slice's grant
+decode before PI, and the clock enable meets the entry gate at the root of the slice's tree, about
+300 ps ahead of its registers, where the gate takes about 100 ps of setup. These get what the
+slice's paths leave, and the top's margins there are the thinnest: 6.3 ps on ``write_valid`` and
+8.1 ps on ``clock_enable``. The station flops that launch into a slice are clocked 22 to 47 ps after
+its registers, although each slice is balanced 15 ps after the mean of its station's registers
+(section Clock). The balance moves time from the outputs to the inputs: at 25 ps the inputs'
+shortest paths fell 3.6 ps under the slice registers' clock at FF. The results
+keep a long budget, since pair 0's RM registers stand up to 181 um north of its pins: the merge
+chain from RM to OUT has one cycle for the height of the die, and no RM register stands more than
+300 um from the north edge. ``scan_en`` is held low by case analysis in the functional mode and
+is not timed. The chain ports carry no data outside shift, and their budget bounds their paths by
+the period and keeps their hold checks.
+
+The minimum budgets let an input change up to 10 ps, and an output up to 20 ps (``scan_out`` 25 ps),
+before the slice registers' mean clock. The station flops beside the pins have almost no wire after
+them, and the RM registers may be clocked after the slice's registers, so the hold side at the
+boundary is not free. At FF the top's shortest times outside are 2.9 ps on a key pin, 4.1 ps on a
+row pin, 5.6 ps on a write data pin, -0.7 ps on a ``scan_in`` pin, -10.2 ps on a result pin and
+-14.8 ps on a ``scan_out`` pin, and at least 7.3 ps on the other groups, so the top keeps its
+minimum budgets by at least 7.7 ps. The slice keeps hold at these budgets with at least 16.4 ps at FF
+(``write_data``).
 
 ``make budget-figures`` measures what the routed top takes outside each slice pin, in a session for
 each corner that times the top with its parasitics and the slices by their own view at that corner.
@@ -200,96 +344,12 @@ registers' clock to the pin's early arrival, and for an output it is how far ahe
 registers' clock the output may change and still keep the station register's hold. The output
 figures leave out the setup and hold uncertainty, which the slice's own run counts. The slice's
 registers are taken as clocked at its clock pin's arrival plus its view's insertion delay, midway
-between early and late. The target fails when a timed pin takes more time outside than its maximum
-budget, or less than its minimum, at either corner. The table gives the target's figures on the
-final layouts (``build/mpa_pool/budgets/summary.txt``). Every figure of it is an *estimate*, because
-it times the slices by their view, and the target must be run again after a change to either layout.
-
-.. list-table:: Time outside the slices at SS (ps, um)
-   :header-rows: 1
-   :widths: 14 9 9 10 11 11 12 12 12
-
-   * - Pins
-     - Pins timed
-     - Budget
-     - Worst outside
-     - Pins over budget
-     - Longest distance
-     - Longest clock to output
-     - Longest path outside
-     - Most repeaters
-   * - ``lookup*``
-     - 3,200
-     - 200
-     - 374
-     - 2,967
-     - 88.9
-     - 162
-     - 197
-     - 3
-   * - ``write_*``
-     - 1,120
-     - 200
-     - 363
-     - 1,041
-     - 98.9
-     - 154
-     - 201
-     - 3
-   * - ``clock_enable``
-     - 8
-     - 150
-     - 187
-     - 7
-     - 4.8
-     - 130
-     - 31
-     - 1
-   * - ``reset``
-     - 8
-     - 200
-     - 278
-     - 6
-     - 88.0
-     - 142
-     - 140
-     - 2
-   * - ``result*``
-     - 1,120
-     - 300
-     - 387
-     - 189
-     - 245.4
-     - --
-     - 288
-     - 2, and 2 merge gates
-   * - ``scan_in*``
-     - 64
-     - 100
-     - 196
-     - 46
-     - 26.0
-     - 130
-     - 118
-     - 4
-
-At FF every pin lies within its budget, with at most 180 ps outside a lookup pin, 182 ps outside a
-write pin and 190 ps outside a result pin. Every timed pin keeps its minimum budget of 0 at both
-corners. The shortest time outside is 1.2 ps at SS and 1.7 ps at FF, both at a ``scan_out`` pin
-beside a station's scan input, and at least 6.9 ps on the other pins. ``scan_en`` is held by case
-analysis in the functional mode and is not timed.
-
-At SS the layout does not keep the slice's budgets on most of its request pins. The station flops
-take up to 162 ps from clock to output where the derivation assumed 60. The lookup wires run up to
-89 um from a station to the farther slice's pins, the write wires up to 99 um, and a result crosses
-up to 245 um to its station's RM registers. The top still meets the slice boundary, because the
-slice keeps slack behind its pins. The top's own run times these paths against the slice's view,
-which holds that slack, and flat timing with the slices' netlists keeps +56.1 ps of setup at SS
-across the boundary (section Timing of the final layouts). The slice's budgets are therefore the
-terms of its own sign-off, not a margin that the top keeps, and ``make budget-figures`` fails on
-these layouts at SS. Note that the sign-off command does not compare the budgets of the two levels.
-A change inside the slice that spends its input or output slack must be judged by flat timing
-(``make flat-timing``).
+between early and late. A pin's budget is the slice's sign-off row that matches its name or its
+bus's name. The target fails when a timed pin takes more time outside than its maximum budget, or
+less than its minimum, at either corner, and its selftest sees it fail on a maximum made too small
+and a minimum made too large. It runs in ``make own-checks`` and in CI after the pool's flow. Note
+that the sign-off command does not compare the budgets of the two levels, so this target is the
+project's own check that both levels hold the same terms.
 
 Clock
 =====
@@ -438,14 +498,14 @@ flops). No chain ends on a synchroniser's first stage.
      - ``clk``
      - 1,946
      - 9
-   * - 2, 3, 4, 8, 9, 10, 11, 14, 15, 17, 21, 22
+   * - 3, 5, 9, 14, 16, 21
      - ``clk``
-     - 1,671
-     - 12
-   * - 5, 16
+     - 1,868
+     - 6
+   * - 2, 4, 8, 10, 11, 15, 17, 22
      - ``clk``
-     - 1,670
-     - 2
+     - 1,867
+     - 8
    * - 23
      - ``cfg_clk``
      - 67

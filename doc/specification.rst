@@ -616,7 +616,7 @@ The top's registers that load only under an enable are therefore clocked through
 its RTL, one gate for each group of registers that share an enable, such as a stage's fields or a
 descriptor entry. The valid bits, the select and drain registers of the stations, the allocation
 engine's state and the register port stay on the ungated clock. With no lookup, write or register
-transfer, 9,291 of the top's 9,935 flip-flops are not clocked.
+transfer, 11,991 of the top's 12,687 flip-flops are not clocked.
 
 .. list-table::
    :header-rows: 1
@@ -713,7 +713,7 @@ transfer, 9,291 of the top's 9,935 flip-flops are not clocked.
    * - Total
      -
      -
-     - 205 x 9,291
+     - 241 x 11,991
 
 A gate's enable must settle before the clock edge reaches the gate, which stands ahead of its
 registers in the tree. Every enable therefore comes from a register or through a few gates after one.
@@ -739,8 +739,10 @@ Clock trees
 eight slice clock pins. Each slice's timing view gives the insertion delay from its clock pin to its
 registers (up to 362 ps at SS), so a slice's pin must be clocked that much ahead of the top's registers
 for the registers of both levels to be clocked together. The tree builder balances the slice pins
-by that delay. Delay cells on a slice's clock pin then bring the slice's registers within 10 ps of
-the mean arrival of its pair's station registers, which launch its requests and take its results.
+by that delay. Delay cells on a slice's clock pin then bring the slice's registers to within 10 ps
+of 15 ps after the mean arrival of its pair's station registers, which launch its requests and take
+its results. The lag gives the inputs, whose station flops are clocked later than that mean, the
+time that the results can spare (Integration notes, section Budgets at the slice boundary).
 The skew across both levels is held to 120 ps. A trunk up the spine with taps for each group of
 registers that talk to each other was tried and dropped, because its taps were balanced by chains
 of delay cells, whose balance against the wire-heavy trees below the taps sign-off's timer reads
@@ -790,21 +792,21 @@ include its 16 macros and 9 clock gates.
      - 2,632 um\ :sup:`2`
      - 34,000 cells
    * - ``mpa_pool``, own logic
-     - 38,340
-     - 9,935
+     - 44,299
+     - 12,687
      - --
      - 30,000 cells
    * - Pool, eight slices
-     - 180,636
-     - 40,983
+     - 186,595
+     - 43,735
      - --
      - about 300,000 cells
 
-The pool comes to about 181,000 cells against the planned 300,000. The top's own logic lost about
+The pool comes to about 187,000 cells against the planned 300,000. The top's own logic lost about
 4,000 cells when its enables became clock gates, since a gated register needs no multiplexer, and
 its area is not broken out by synthesis beside the slices' views. ``NUM_SLICES`` stays 8, because 8
 is the largest accepted value and comes nearest the plan. Four slices would give at most about
-114,000 cells (four slices and the top's logic at its eight-slice size). The gap is left as it is.
+115,000 cells (four slices and the top's logic at its eight-slice size). The gap is left as it is.
 No logic is added to reach the planned size, and no function is cut.
 
 The counts differ from the estimates for three reasons.
@@ -968,7 +970,7 @@ chain ends on a synchroniser's first stage, and no chain reaches 3,000 flops.
    * - ``mpa_pool``
      - 24
      - Chains 0 to 22 are ``clk`` chains that pass through the slices' 32 chains and take the top's
-       own ``clk`` flops, up to 1,946 flops each from the 40,490 registers of the pool. Chain 23
+       own ``clk`` flops, up to 1,946 flops each from the 43,242 registers of the pool. Chain 23
        holds the ``cfg_clk`` side of the register port.
 
 A slice brings its chains out on ``scan_in[3:0]`` and ``scan_out[3:0]``, and the top stitches them

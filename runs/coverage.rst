@@ -201,8 +201,12 @@ itself.
 
 The sign-off command still counts these mutants as survivors. Its design check refuses a bench that
 reaches inside the design, so the probes are not among the bench's files, and its mutants run on a
-flattened netlist whose registers have lost their names. At the current RTL its draw holds three of
-them, as survivors 16, 26 (station) and 110 (CK register). A build without the probes prints that
+flattened netlist whose registers have lost their names. At ``5b92571`` its draw held three of
+them, as survivors 16, 26 (station) and 110 (CK register). The stations' split registers of
+``e2ef3d6`` changed the draw, which now catches 28 of 30 mutants and 20 of 20 control mutants. Its
+two survivors are 16 (the dropped-write counter) and 25, which sets bit 3 of a station's
+``east_valid`` on reset, the same change as survivor 24 above, which the station probe's reset
+check was seen to catch. A build without the probes prints that
 their checks did not run, and only a build that defines ``MPA_POOL_RTL``, as the RTL runs do, fails
 when a probe is missing.
 

@@ -147,6 +147,25 @@ gate before a flip-flop is an OR gate. It passes only where the step would fail.
      - 14 s
      - no answer, with the changed gate named as the suspect
 
+Since ``ccafe9b`` the top's plant is taken before the register of a result port
+(``result*_valid``), so that the difference reaches a port at the next edge from any state, and the
+layout step folds each copy of a clock gate back into its gate before the paired proof, after
+checking that the copy's clock, enable and test enable sit on the gate's nets or on nets buffered
+from them. A copy that fails that check stops the job, and a selftest moves one copy's enable to
+another net and requires the refusal. Every planted job must now end with a difference. On the
+layouts of ``016294d`` (1,021 copies folded) ``make equiv-selftest`` gave::
+
+  Proving mpa_slice, step routed, with one planted difference
+  Verdict: NOT-EQUIVALENT (exit 1)
+  Proving mpa_pool, step synthesis, with one planted difference
+  Verdict: NOT-EQUIVALENT (exit 1)
+  Proving mpa_pool, step layout, with one planted difference
+  Verdict: NOT-EQUIVALENT (exit 1)
+  equiv selftest mpa_pool layout fold: PASS (copy refused)
+
+and ``make equiv`` proved both levels, the top's layout step register by register with the copies
+folded. The table above and the paragraphs below record the earlier plant.
+
 The layout step gives no answer rather than a difference, because a difference leaves the copies of
 the clock gates without a partner. Another gate, before ``u_translate.tx_valid[2]``, gave the same.
 The step still fails on it, but only while the pending list has no row for ``equiv/mpa_pool``.
