@@ -292,3 +292,101 @@ arithmetic and aspect (1.099).
        says. The hold strips' sizing keeps the larger area, which leaves margin.
      - ``make check-floorplan-pool`` (51,566 um\ :sup:`2` of rows beside the slices)
      - Closed
+
+Review of the split stations and the slice budgets
+==================================================
+
+Before the change to the stations and the slice budgets was committed, the specification and the
+change (RTL, placement script, slice constraints and budgets) were reviewed by working through hold
+at the boundary at FF, the scan chains, the reset of the copies, idle power, spine room and the
+result chain, with the budget figures of a trial layout. The trial was routed against the slice's
+earlier view. The first two findings are serious.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 26 14 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - B1
+     - With every RM register at its slice's pins, the chain from pair 0's RM to OUT misses setup
+       at SS by 21 ps on the trial top, and 1,244 hold buffers stand between the slices' outputs
+       and RM.
+     - Serious
+     - No RM register stands more than 300 um from the north edge, and each stands halfway between
+       its pin and the middle of the spine, so the wire absorbs hold. Each slice is balanced 15 ps
+       after its station's registers.
+     - Setup at SS of the routed top (``make pool``, sign-off timing)
+     - Closed. The sign-off command's timing check of the routed top passes, with +15.9 ps of
+       setup at SS and +9.5 ps of hold at FF (Slice budgets in ``runs/``).
+   * - B2
+     - The budget check matched the new rows (``lookup*_key``) against bit names
+       (``lookup0_key[69]``) and stopped, and its selftest edited a row that no longer exists.
+     - Serious
+     - A pin takes the row that matches its own or its bus's name, as the sign-off configuration
+       does, and the selftest narrows ``lookup*_key``.
+     - ``make budget-figures budget-figures-selftest``
+     - Closed
+   * - B3
+     - The hold margin at the slice inputs was not measured, and the station flops beside the pins
+       have almost no wire after them.
+     - Minor
+     - The check measures the shortest path outside at both corners. The minimum budgets let an
+       input change 10 ps and an output 20 ps before the slice registers' clock.
+     - ``make budget-figures`` at FF, the slice's hold at its budgets
+     - Closed (Integration notes, section Budgets at the slice boundary)
+   * - B4
+     - The slices lag their stations by up to 30 ps, and the tree builder can only add delay to a
+       slice that is early.
+     - Minor
+     - Each slice is aimed 15 ps after its station's registers, and the budgets are derived from
+       the routed clocks.
+     - ``make budget-figures`` clock lines, ``make clock-skew``
+     - Closed
+   * - B5
+     - The valid pins took 241 ps outside against 240, since each valid flop also fed the station's
+       select delay through two buffers.
+     - Minor
+     - Twins of the SP valids start the select delay, and the valid budget is 245 ps.
+     - ``make budget-figures``, bench run ``workload``
+     - Closed
+   * - B6
+     - Idle power rises with the new gates' copies and the stronger flops, and the specification's
+       clock-gating totals are stale.
+     - Minor
+     - The power ratio is measured again, and the specification's totals are brought up to date
+       (11,991 of the top's 12,687 flip-flops not clocked when idle).
+     - ``make power-ratio``
+     - Closed. The pool's idle power is 7.7% of full load against 7.0% before, within 15%.
+   * - B7
+     - The stronger drive of the RM registers is not held, and some comments of the placement script
+       are stale.
+     - Minor
+     - Scan flip-flops are excluded from the resizer's choice, so the drive stays. The comments are
+       brought up to date.
+     - Cell names in ``11_final.v``
+     - Closed
+   * - B8
+     - No probe checks the station's two new merge flags.
+     - Minor
+     - The station probe checks that both clear on a reset edge and never rise together.
+     - Every bench run (``mpa_station_probe``)
+     - Closed. A copy of the station that raises both flags made the ``workload`` run fail on
+       the check (``merge_west 1000 and merge_east 1000 select both slices``), and the bench's
+       twelve RTL runs pass on the RTL.
+   * - B9
+     - The integration notes and the specification no longer match the change.
+     - Minor
+     - Both are brought up to date.
+     - Reading
+     - Closed
+
+Scan chains and reset gave no finding. The 2,752 new flip-flops join the top's 23 ``clk`` chains,
+whose longest stays at 1,946 of the 3,000 allowed, and every station gate takes ``scan_en`` as its
+test enable (``make scan-shift``). The copies need no reset, because a slice loads its PI fields only
+with its valid, and the valids, the reset flops and both merge flags clear on reset, so the
+specification's reset minimum stands (bench run ``reset_min``).
