@@ -255,7 +255,26 @@ did not produce the figure.
      - --
      - 0
      - 9,134
+   * - `slice-budgets`_ (slice)
+     - mpa_slice
+     - sign-off at the derived budgets, SIGNOFF PASS
+     - +14.2
+     - 0
+     - +14.5
+     - --
+     - 0
+     - 3,499
+   * - `slice-budgets`_ (top)
+     - mpa_pool
+     - sign-off at the derived budgets, SIGNOFF PASS
+     - +15.9
+     - 0
+     - +9.5
+     - --
+     - 0
+     - 10,464
 
+.. _slice-budgets: slice-budgets.rst
 .. _pool-routed-eco: pool-routed-eco.rst
 .. _release-1.0: release-1.0.rst
 .. _slice-first-placement: slice-first-placement.rst

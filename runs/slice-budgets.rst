@@ -110,3 +110,14 @@ timer, and the top +6.1 ps and +7.2 ps. The thinnest margins that the top keeps 
 ``write_valid`` and 8.1 ps on ``clock_enable`` at SS, and 7.7 ps over the minimum on a
 ``scan_out`` pin at FF. The thinnest that the slice keeps are 11.0 ps on a valid pin at SS and
 16.4 ps of hold on a write data pin at FF.
+
+The sign-off command then passed both levels on these layouts (``--record``)::
+
+  SIGNOFF PASS mpa_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS mpa_pool: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with +14.2 ps of setup and +14.5 ps of hold in the slice, +15.9 ps and +9.5 ps in the top, 0.15%
+and 1.00% of static drop, and the top's mutants at 28 of 30 and 20 of 20. ``make own-checks`` passed
+on the same layouts, with flat timing at +6.6 ps of setup (+66.9 ps across the boundary) and
++10.5 ps of hold. A rebuild of the top from the committed scripts gave the same database, DEF and
+netlist byte for byte. The release run of these layouts from a clean checkout has not been made.
