@@ -332,8 +332,9 @@ them, and the RM registers may be clocked after the slice's registers, so the ho
 boundary is not free. At FF the top's shortest times outside are 2.9 ps on a key pin, 4.1 ps on a
 row pin, 5.6 ps on a write data pin, -0.7 ps on a ``scan_in`` pin, -10.2 ps on a result pin and
 -14.8 ps on a ``scan_out`` pin, and at least 7.3 ps on the other groups, so the top keeps its
-minimum budgets by at least 7.7 ps. The slice keeps hold at these budgets with at least 16.4 ps at FF
-(``write_data``).
+minimum budgets at FF by at least 9.3 ps (the ``scan_in`` pin). The shortest paths are measured at
+SS too, where the least margin is 7.7 ps, on a ``scan_out`` pin at -17.3 ps against its -25 ps. The
+slice keeps hold at these budgets with at least 16.4 ps at FF (``write_data``).
 
 ``make budget-figures`` measures what the routed top takes outside each slice pin, in a session for
 each corner that times the top with its parasitics and the slices by their own view at that corner.

@@ -108,8 +108,8 @@ clock. The budget check passes at both corners::
 The routed slice at the final budgets has +5.7 ps of setup and +15.0 ps of hold in the flow's
 timer, and the top +6.1 ps and +7.2 ps. The thinnest margins that the top keeps are 6.3 ps on
 ``write_valid`` and 8.1 ps on ``clock_enable`` at SS, and 7.7 ps over the minimum on a
-``scan_out`` pin at FF. The thinnest that the slice keeps are 11.0 ps on a valid pin at SS and
-16.4 ps of hold on a write data pin at FF.
+``scan_out`` pin, also at SS (9.3 ps on a ``scan_in`` pin at FF). The thinnest that the slice
+keeps are 11.0 ps on a valid pin at SS and 16.4 ps of hold on a write data pin at FF.
 
 The sign-off command then passed both levels on these layouts (``--record``)::
 
