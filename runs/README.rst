@@ -273,10 +273,29 @@ did not produce the figure.
      - --
      - 0
      - 10,464
+   * - `release-1.1`_ (slice)
+     - mpa_slice
+     - clean build, sign-off and release bars, SIGNOFF PASS
+     - +14.2
+     - 0
+     - +14.5
+     - --
+     - 0
+     - 3,499
+   * - `release-1.1`_ (top)
+     - mpa_pool
+     - clean build, sign-off and release bars, SIGNOFF PASS
+     - +15.9
+     - 0
+     - +9.5
+     - --
+     - 0
+     - 10,464
 
 .. _slice-budgets: slice-budgets.rst
 .. _pool-routed-eco: pool-routed-eco.rst
 .. _release-1.0: release-1.0.rst
+.. _release-1.1: release-1.1.rst
 .. _slice-first-placement: slice-first-placement.rst
 .. _slice-trial-route: slice-trial-route.rst
 .. _slice-congestion-study: slice-congestion-study.rst
