@@ -8,10 +8,9 @@ place, time, supply and test the pool in the chip, and what the pool's own layou
 slice. The ports themselves are described in the Interface, and the rules behind them in the
 Specification.
 
-Figures in these notes come from the final layouts of both levels. The slice is the one of the run
-record Slice 62% floorplan, section Strap vias, with 0.12 um supply straps, and the top is the one
-of the run record Top routed ECO. The release run of Release 1.0 (commit ``5b92571``) rebuilt both
-from a clean checkout byte for byte and signed both off again. Each figure names the target or
+Figures in these notes come from the layouts of release 1.1 (commit ``0eacaed``), which are those
+of the run record Slice budgets: the release run rebuilt both levels from a clean checkout byte for
+byte and signed both off again (Release 1.1 in ``runs/``). Each figure names the target or
 sign-off run that gave it on these layouts. A figure marked *estimate* rests on the slice's abstract
 or on the block macros' typical-only timing view, and is not a flat or sign-off figure.
 
@@ -83,7 +82,7 @@ The chip's own run is the first to use them.
 The pool's timing views leave out the path exceptions that name an end (the one-period bounds
 between ``clk`` and ``cfg_clk`` and their dropped hold checks), so on paths between the two clocks
 a view can be tighter than the pool. The slow view of the final top gives ``clk`` a minimum period
-of 733 ps against the 740 ps of the constraints, and the slice's slow view gives 736 ps (both
+of 728 ps against the 740 ps of the constraints, and the slice's slow view gives 733 ps (both
 *estimate*, from the views that each level's abstract stage wrote, ``make pool-abstract`` and
 ``make slice-abstract``).
 
@@ -369,22 +368,22 @@ at every register and macro clock pin of the pool, midway between early and late
    * - Clock and sinks
      - SS
      - FF
-   * - ``clk``, the top's 9,862 registers
-     - 793.3 to 834.5
-     - 436.1 to 456.8
+   * - ``clk``, the top's 12,614 registers
+     - 697.5 to 729.5
+     - 383.9 to 407.4
    * - ``clk``, the 3,881 registers of each slice, over all eight
-     - 795.6 to 865.8
-     - 439.5 to 474.2
+     - 699.2 to 773.7
+     - 386.8 to 430.6
    * - ``clk``, the 16 macros of each slice, over all eight
-     - 790.2 to 848.7
-     - 429.6 to 461.5
+     - 681.8 to 757.7
+     - 371.0 to 418.2
    * - ``cfg_clk``, the top's 73 registers
-     - 109.7 to 114.1
-     - 56.9 to 59.1
+     - 145.3 to 148.0
+     - 75.6 to 76.7
 
-The skew across both levels is held to 120 ps. Over the 40,910 ``clk`` registers of both levels the
-spread is 72.5 ps at SS and 38.1 ps at FF, and over the 73 ``cfg_clk`` registers it is 4.4 ps and
-2.2 ps (``make clock-skew``).
+The skew across both levels is held to 120 ps. Over the 43,662 ``clk`` registers of both levels the
+spread is 76.2 ps at SS and 46.6 ps at FF, and over the 73 ``cfg_clk`` registers it is 2.7 ps and
+1.1 ps (``make clock-skew``).
 
 The timing views give the insertion delay as an early and a late table by the pin's slew. ``make
 budget-figures`` reads the pool's from its views, and the slice's row comes from the slice's views
@@ -399,28 +398,29 @@ by the same reading.
      - TT
      - FF
    * - ``mpa_pool`` ``clk``
-     - 739 to 833
-     - 529 to 599
-     - 410 to 466
+     - 662 to 772
+     - 471 to 556
+     - 361 to 432
    * - ``mpa_pool`` ``cfg_clk``
-     - 85 to 93
-     - 60 to 66
-     - 46 to 51
+     - 118 to 124
+     - 84 to 88
+     - 64 to 68
    * - ``mpa_slice`` ``clk``
-     - 287 to 353
-     - 198 to 250
-     - 148 to 193
+     - 268 to 341
+     - 183 to 243
+     - 136 to 188
 
 Inside the pool, the top's tree balances each slice's clock pin by the slice's insertion delay
-against its pair's station registers. Against the mean clock of its station's 746 registers, each
-slice's registers are clocked 6.1 to 17.5 ps later at SS and 4.2 to 11.5 ps later at FF
-(*estimate*, ``make budget-figures``).
+against its pair's station registers, aiming 15 ps late. Against the mean clock of its station's
+1,434 registers, each slice's registers are clocked 5.7 to 32.2 ps later at SS, and 2.7 ps earlier
+to 15.2 ps later at FF (*estimate*, ``make budget-figures``).
 
 Timing of the final layouts
 ===========================
 
-Both levels meet setup at SS and hold at FF in the functional mode. The slice's figures come from
-its full sign-off run, which ends SIGNOFF PASS. The top's come from its full sign-off run
+Both levels meet setup at SS and hold at FF in the functional mode. The figures come from the
+release run of release 1.1 (Release 1.1 in ``runs/``). The slice's come from its full sign-off run,
+which ends SIGNOFF PASS. The top's come from its full sign-off run
 (``signoff run signoff/mpa_pool.toml --record``), which times the slices by their view. Flat
 timing reads both levels as netlists and confirms the top's figures.
 
@@ -432,24 +432,26 @@ timing reads both levels as netlists and confirms the top's figures.
      - Setup at SS
      - Hold at FF
    * - Slice, sign-off run (``signoff run signoff/mpa_slice.toml --record``)
-     - +16.1 ps
-     - +13.6 ps
+     - +14.2 ps
+     - +14.5 ps
    * - Top, sign-off run (``signoff run signoff/mpa_pool.toml --record``)
-     - +7.4 ps
-     - +6.5 ps
+     - +15.9 ps
+     - +9.5 ps
    * - Both levels flat, worst path (``make flat-timing``)
-     - +3.5 ps
-     - +6.8 ps
+     - +6.6 ps
+     - +10.5 ps
    * - Both levels flat, worst path across the slice boundary
-     - +56.1 ps
-     - +38.9 ps
+     - +66.9 ps
+     - +32.5 ps
 
 The top's worst paths in its own run go from the write port's pins to their port registers
-(``write_row[9]`` for setup, ``write_row[11]`` for hold). The flat run's worst setup path lies
-inside a slice. In the shift mode flat
-timing keeps +380.0 ps of setup at SS and +6.8 ps of hold at FF. Sign-off and flat timing time the
-block macros by their typical-only view at every corner, so a path through a macro is an
-*estimate*. No worst path of this table passes through a macro.
+(``write_key[37]`` for setup, ``write_key[17]`` for hold). The slice's worst setup path in its own
+run starts at ``lookup3_valid``, within its budget, and its worst hold path is a scan path. The flat
+run's worst setup path lies inside a slice (ECC syndrome), its worst hold path is the top's
+``write_key[17]`` input, and its worst path across the boundary is the clock enable into a slice's
+entry gate. In the shift mode flat timing keeps +356.3 ps of setup at SS and +10.5 ps of hold at FF.
+Sign-off and flat timing time the block macros by their typical-only view at every corner, so a
+path through a macro is an *estimate*. No worst path of this table passes through a macro.
 
 Resets
 ======
@@ -546,19 +548,19 @@ from either file, and it passes on the final layouts.
      - Run
    * - Top at the workload, fed at the bumps
      - 2.0%
-     - 0.92% on ``VDD`` and 0.84% on ``VSS``
+     - 1.00% on ``VDD`` and 0.78% on ``VSS``
      - The sign-off run of ``mpa_pool`` (``ir``)
    * - Slice, fed at the landing points (*estimate*)
      - 0.5%
-     - 0.18%
+     - 0.15%
      - The sign-off run of ``mpa_slice`` (``ir``)
    * - Slice with its busiest macros clustered
      - 0.5%
-     - 0.497% on ``VSS`` and 0.334% on ``VDD``
+     - 0.497% on ``VSS`` and 0.327% on ``VDD``
      - ``make macro-drop``
    * - Top with one slice at its worst state, each slice in turn (*estimate*)
      - 2.0%
-     - 1.66% on ``VDD`` and 1.45% on ``VSS`` at the hot slice's landing points, and at most 0.95%
+     - 1.67% on ``VDD`` and 1.46% on ``VSS`` at the hot slice's landing points, and at most 1.22%
        at the top's own cells
      - ``make slice-hot-drop``
 
