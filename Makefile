@@ -138,6 +138,7 @@ $(eval $(call layout_stage,mpa_slice,3_pdn,flow/slice/3_pdn.tcl,$(SLICE)/2_floor
 $(eval $(call layout_stage,mpa_slice,4_scan,flow/common/4_scan.tcl,$(SLICE)/3_pdn.odb))
 $(eval $(call layout_stage,mpa_slice,5_gpl,flow/common/5_gpl.tcl,$(SLICE)/4_scan.odb,flow/slice/regions.tcl))
 $(eval $(call layout_stage,mpa_slice,6_stitch,flow/common/6_stitch.tcl,$(SLICE)/5_gpl.odb))
+$(SLICE)/6_stitch.chains.txt: $(SLICE)/6_stitch.odb ;
 $(eval $(call layout_stage,mpa_slice,7_dpl,flow/common/7_dpl.tcl,$(SLICE)/6_stitch.odb))
 $(eval $(call layout_stage,mpa_slice,8_cts,flow/common/8_cts.tcl,$(SLICE)/7_dpl.odb))
 $(eval $(call layout_stage,mpa_slice,9_grt,flow/common/9_grt.tcl,$(SLICE)/8_cts.odb))
