@@ -78,7 +78,7 @@ def measure(arguments):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--results", required=True)
-    parser.add_argument("--supply", type=float, default=0.7)
+    parser.add_argument("--supply", type=float, required=True, help="the corner's supply in V")
     parser.add_argument("--limit", type=float, default=2.0, help="drop in percent of the supply")
     parser.add_argument("--instances", type=int, default=8, help="slice positions")
     parser.add_argument("--runs", type=int, help="runs a net, one per slice position unless given")

@@ -68,6 +68,10 @@ top_supply_layer = "M9"
 [limits]
 ir_drop_pct = 2.0
 
+# drop and power at SS, 0.63 V, 100 C, the corner of every target
+[power]
+corner = "SS"
+
 [[goal]]
 figure = "bench_lookups_per_cycle"
 min = 4.0

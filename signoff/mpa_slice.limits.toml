@@ -23,8 +23,10 @@ top_supply_layer = "M5"
 [limits]
 ir_drop_pct = 0.5
 
-# idle figure on every macro; the Liberty's clock energy carries an access
+# drop and power at SS, 0.63 V, 100 C, the corner of every target; idle figure on every macro,
+# and the Liberty's clock energy carries an access
 [power]
+corner = "SS"
 macro_mw.fakeram_256x64 = 0.1
 
 # Outline at the specification's start utilization of 62%: sixteen macros of 16.72 by 42 um

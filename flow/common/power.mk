@@ -15,9 +15,12 @@ POWER_POOL_DB ?= $(mpa_pool_ROUTED).odb
 POWER_SLICE_VIEWS ?= $(SLICE_VIEWS)
 POWER_LANDING ?= $(POOL)/landing_points.json
 
-# Limits and loads
+# Corner, limits and loads
+# Every figure is taken at the targets' corner, SS at 0.63 V and 100 C, and each percentage is of
+# that corner's supply.
+POWER_CORNER ?= SS
+POWER_SUPPLY ?= 0.63
 POOL_SLICES := 8
-POWER_SUPPLY := 0.7
 IDLE_LIMIT := 15
 SLVT_LIMIT := 35
 SLICE_DROP_LIMIT := 0.5
@@ -62,8 +65,8 @@ POWER_SLICE_TABLES = $(POWER_TABLES) hot $(POWER)/activity_hot.txt
 # and also in the hot window, which the top's drop runs take.
 $(POWER)/power_slice.txt: $(POWER)/activity_load.txt flow/common/power_report.tcl $(POWER_SCRIPTS) FORCE
 	@$(call need_file,$(POWER_SLICE_DB),power)
-	@echo "Measuring mpa_slice in $(POWER_SLICE_DB) at TT"
-	@LEVEL_DIR=$(mpa_slice_FLOW) DESIGN=mpa_slice SDC_FILE=$(mpa_slice_FLOW_SDC) CORNER=TT \
+	@echo "Measuring mpa_slice in $(POWER_SLICE_DB) at $(POWER_CORNER)"
+	@LEVEL_DIR=$(mpa_slice_FLOW) DESIGN=mpa_slice SDC_FILE=$(mpa_slice_FLOW_SDC) CORNER=$(POWER_CORNER) \
 	  STAGE_IN=$(POWER_SLICE_DB) POWER_RESULTS=$@ POWER_TABLES="$(POWER_SLICE_TABLES)" \
 	  POWER_SCOPES="$$(cat $(POWER)/activity_instances.txt)" \
 	  $(PNR_RUN) flow/common/power_report.tcl > $(POWER)/power_slice.log 2>&1 \
@@ -72,9 +75,9 @@ $(POWER)/power_slice.txt: $(POWER)/activity_load.txt flow/common/power_report.tc
 
 $(POWER)/power_top.txt: $(POWER)/activity_load.txt flow/common/power_report.tcl $(POWER_SCRIPTS) FORCE
 	@$(call need_file,$(POWER_POOL_DB),power)
-	@$(call need_file,$(POWER_SLICE_VIEWS)_TT.lib,power)
-	@echo "Measuring mpa_pool in $(POWER_POOL_DB) at TT"
-	@LEVEL_DIR=$(mpa_pool_FLOW) DESIGN=mpa_pool SDC_FILE=$(mpa_pool_FLOW_SDC) CORNER=TT \
+	@$(call need_file,$(POWER_SLICE_VIEWS)_$(POWER_CORNER).lib,power)
+	@echo "Measuring mpa_pool in $(POWER_POOL_DB) at $(POWER_CORNER)"
+	@LEVEL_DIR=$(mpa_pool_FLOW) DESIGN=mpa_pool SDC_FILE=$(mpa_pool_FLOW_SDC) CORNER=$(POWER_CORNER) \
 	  SLICE_VIEWS=$(POWER_SLICE_VIEWS) STAGE_IN=$(POWER_POOL_DB) POWER_RESULTS=$@ \
 	  POWER_TABLES="$(POWER_TABLES)" POWER_SCOPES=. \
 	  $(PNR_RUN) flow/common/power_report.tcl > $(POWER)/power_top.log 2>&1 \
@@ -90,7 +93,7 @@ power-ratio: $(POWER)/power_top.txt $(POWER)/power_slice.txt
 $(POWER)/cells_slice.txt: flow/common/power_cells.tcl $(FLOW_COMMON) FORCE
 	@$(call need_file,$(POWER_SLICE_DB),cells)
 	@mkdir -p $(POWER)
-	@LEVEL_DIR=$(mpa_slice_FLOW) DESIGN=mpa_slice SDC_FILE=$(mpa_slice_FLOW_SDC) CORNER=TT \
+	@LEVEL_DIR=$(mpa_slice_FLOW) DESIGN=mpa_slice SDC_FILE=$(mpa_slice_FLOW_SDC) CORNER=$(POWER_CORNER) \
 	  STAGE_IN=$(POWER_SLICE_DB) POWER_RESULTS=$@ \
 	  $(PNR_RUN) flow/common/power_cells.tcl > $(POWER)/cells_slice.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(POWER)/cells_slice.log; exit 1; }
@@ -98,9 +101,9 @@ $(POWER)/cells_slice.txt: flow/common/power_cells.tcl $(FLOW_COMMON) FORCE
 
 $(POWER)/cells_top.txt: flow/common/power_cells.tcl $(FLOW_COMMON) FORCE
 	@$(call need_file,$(POWER_POOL_DB),cells)
-	@$(call need_file,$(POWER_SLICE_VIEWS)_TT.lib,cells)
+	@$(call need_file,$(POWER_SLICE_VIEWS)_$(POWER_CORNER).lib,cells)
 	@mkdir -p $(POWER)
-	@LEVEL_DIR=$(mpa_pool_FLOW) DESIGN=mpa_pool SDC_FILE=$(mpa_pool_FLOW_SDC) CORNER=TT \
+	@LEVEL_DIR=$(mpa_pool_FLOW) DESIGN=mpa_pool SDC_FILE=$(mpa_pool_FLOW_SDC) CORNER=$(POWER_CORNER) \
 	  SLICE_VIEWS=$(POWER_SLICE_VIEWS) STAGE_IN=$(POWER_POOL_DB) POWER_RESULTS=$@ \
 	  $(PNR_RUN) flow/common/power_cells.tcl > $(POWER)/cells_top.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(POWER)/cells_top.log; exit 1; }
@@ -121,8 +124,8 @@ $(POWER)/drop/drop.txt: $(POWER)/activity_load.txt flow/common/power_drop.tcl $(
 	@$(call need_file,$(POWER_LANDING),drop)
 	@python3 scripts/power_drop.py sources --landing $(POWER_LANDING) --out $(POWER)/drop \
 	  --supply $(POWER_SUPPLY) --size $(SOURCE_SIZE)
-	@echo "Running the drop of mpa_slice in $(POWER_SLICE_DB) at TT"
-	@LEVEL_DIR=$(mpa_slice_FLOW) DESIGN=mpa_slice SDC_FILE=$(mpa_slice_FLOW_SDC) CORNER=TT \
+	@echo "Running the drop of mpa_slice in $(POWER_SLICE_DB) at $(POWER_CORNER)"
+	@LEVEL_DIR=$(mpa_slice_FLOW) DESIGN=mpa_slice SDC_FILE=$(mpa_slice_FLOW_SDC) CORNER=$(POWER_CORNER) \
 	  STAGE_IN=$(POWER_SLICE_DB) POWER_RESULTS=$@ POWER_TABLE=$(POWER)/activity_$(DROP_WINDOW).txt \
 	  POWER_SCOPES="$$(cat $(POWER)/activity_instances.txt)" POWER_SOURCES=$(POWER)/drop \
 	  POWER_SUPPLY=$(POWER_SUPPLY) POWER_ACTIVE_MW=$(ACTIVE_MACRO_MW) POWER_IDLE_MW=$(IDLE_MACRO_MW) \
@@ -145,16 +148,16 @@ TOP_DROP_LIMIT := 2.0
 POWER_BUMPS ?= $(BUMP_COPY)
 HOT_SLICE_MACROS_MW := 37.6
 IDLE_SLICE_MACROS_MW := 1.6
-HOT_ENV = LEVEL_DIR=$(mpa_pool_FLOW) DESIGN=mpa_pool SDC_FILE=$(mpa_pool_FLOW_SDC) CORNER=TT \
+HOT_ENV = LEVEL_DIR=$(mpa_pool_FLOW) DESIGN=mpa_pool SDC_FILE=$(mpa_pool_FLOW_SDC) CORNER=$(POWER_CORNER) \
   SLICE_VIEWS=$(POWER_SLICE_VIEWS) STAGE_IN=$(POWER_POOL_DB) POWER_SUPPLY=$(POWER_SUPPLY) \
   POWER_BUMPS=$(POWER_BUMPS)
 
 $(POWER)/hot/hot.txt: $(POWER)/power_slice.txt flow/common/power_hot.tcl $(POWER_SCRIPTS) FORCE
 	@$(call need_file,$(POWER_POOL_DB),hot)
-	@$(call need_file,$(POWER_SLICE_VIEWS)_TT.lib,hot)
+	@$(call need_file,$(POWER_SLICE_VIEWS)_$(POWER_CORNER).lib,hot)
 	@$(call need_file,$(POWER_BUMPS),hot)
 	@mkdir -p $(POWER)/hot
-	@echo "Running the drop of mpa_pool in $(POWER_POOL_DB) at TT, one hot slice at a time"
+	@echo "Running the drop of mpa_pool in $(POWER_POOL_DB) at $(POWER_CORNER), one hot slice at a time"
 	@$(HOT_ENV) POWER_RESULTS=$@ POWER_SOURCES=$(POWER)/hot \
 	  POWER_TABLE=$(POWER)/activity_hot.txt POWER_SLICE_RESULTS=$(POWER)/power_slice.txt \
 	  POWER_HOT_MACROS_MW=$(HOT_SLICE_MACROS_MW) POWER_IDLE_MACROS_MW=$(IDLE_SLICE_MACROS_MW) \
@@ -179,7 +182,7 @@ $(POWER)/workload/hot.txt: flow/common/power_hot.tcl $(FLOW_COMMON) FORCE
 	@$(call need_file,$(WORKLOAD_TABLE),workload)
 	@$(call need_file,$(POWER_BUMPS),workload)
 	@mkdir -p $(POWER)/workload
-	@echo "Running the drop of mpa_pool in $(POWER_POOL_DB) at TT at the workload"
+	@echo "Running the drop of mpa_pool in $(POWER_POOL_DB) at $(POWER_CORNER) at the workload"
 	@$(HOT_ENV) POWER_RESULTS=$@ POWER_SOURCES=$(POWER)/workload \
 	  POWER_INSTANCE_TABLE=$(WORKLOAD_TABLE) POWER_WORKLOAD_SLICE_MW=$(WORKLOAD_SLICE_MW) \
 	  $(PNR_RUN) flow/common/power_hot.tcl > $(POWER)/workload/hot.log 2>&1 \
@@ -199,6 +202,7 @@ power-checks: power-ratio slvt-share macro-drop slice-hot-drop
 
 # Damaged inputs
 # The clean cases must pass, and each damaged case or tight limit must fail with its own verdict.
+# The corner cases pass against the typical 0.7 V and must fail against the SS supply.
 # A recording without window marks must stop the activity script, and so must a missing database.
 POWER_CASES := tests/cases
 must_fail = { ( $(1) ) > $(POWER)/selftest.out 2>&1; status=$$?; tail -n 2 $(POWER)/selftest.out; \
@@ -221,27 +225,33 @@ power-selftest:
 	  --expect-failure
 	python3 scripts/power_slvt.py --top $(POWER_CASES)/power_cells_top.txt --slice $(POWER_CASES)/power_top.txt \
 	  --expect-failure
-	python3 scripts/power_drop.py judge --landing $(POWER_CASES)/power_landing.json \
+	python3 scripts/power_drop.py judge --supply $(POWER_SUPPLY) --landing $(POWER_CASES)/power_landing.json \
 	  --results $(POWER_CASES)/power_drop_clean.txt
-	python3 scripts/power_drop.py judge --landing $(POWER_CASES)/power_landing.json \
+	python3 scripts/power_drop.py judge --supply $(POWER_SUPPLY) --landing $(POWER_CASES)/power_landing.json \
 	  --results $(POWER_CASES)/power_drop_high.txt --expect-failure
-	python3 scripts/power_drop.py judge --landing $(POWER_CASES)/power_landing.json \
+	python3 scripts/power_drop.py judge --supply $(POWER_SUPPLY) --landing $(POWER_CASES)/power_landing.json \
 	  --results $(POWER_CASES)/power_drop_stray.txt --expect-failure
-	python3 scripts/power_drop.py judge --landing $(POWER_CASES)/power_landing_short.json \
+	python3 scripts/power_drop.py judge --supply $(POWER_SUPPLY) --landing $(POWER_CASES)/power_landing_short.json \
 	  --results $(POWER_CASES)/power_drop_clean.txt --expect-failure
-	python3 scripts/power_drop.py judge --landing $(POWER_CASES)/power_landing.json \
+	python3 scripts/power_drop.py judge --supply $(POWER_SUPPLY) --landing $(POWER_CASES)/power_landing.json \
 	  --results $(POWER_CASES)/no_such_results.txt --expect-failure
-	python3 scripts/power_hot.py --results $(POWER_CASES)/power_hot_clean.txt
-	python3 scripts/power_hot.py --results $(POWER_CASES)/power_hot_high.txt --expect-failure
-	python3 scripts/power_hot.py --results $(POWER_CASES)/power_hot_high.txt \
+	python3 scripts/power_drop.py judge --supply $(POWER_SUPPLY) --landing $(POWER_CASES)/power_landing.json \
+	  --results $(POWER_CASES)/power_drop_corner.txt --expect-failure
+	python3 scripts/power_drop.py judge --supply 0.7 --landing $(POWER_CASES)/power_landing.json \
+	  --results $(POWER_CASES)/power_drop_corner.txt
+	python3 scripts/power_hot.py --supply $(POWER_SUPPLY) --results $(POWER_CASES)/power_hot_clean.txt
+	python3 scripts/power_hot.py --supply $(POWER_SUPPLY) --results $(POWER_CASES)/power_hot_corner.txt --expect-failure
+	python3 scripts/power_hot.py --supply 0.7 --results $(POWER_CASES)/power_hot_corner.txt
+	python3 scripts/power_hot.py --supply $(POWER_SUPPLY) --results $(POWER_CASES)/power_hot_high.txt --expect-failure
+	python3 scripts/power_hot.py --supply $(POWER_SUPPLY) --results $(POWER_CASES)/power_hot_high.txt \
 	  --pending $(POWER_CASES)/power_pending --key power/hot-slice-drop
-	if python3 scripts/power_hot.py --results $(POWER_CASES)/power_hot_high.txt \
+	if python3 scripts/power_hot.py --supply $(POWER_SUPPLY) --results $(POWER_CASES)/power_hot_high.txt \
 	  --pending $(POWER_CASES)/power_pending --key power/other; then exit 1; fi
-	python3 scripts/power_hot.py --results $(POWER_CASES)/power_hot_bare.txt --expect-failure
-	python3 scripts/power_hot.py --results $(POWER_CASES)/power_hot_short.txt --expect-failure
-	python3 scripts/power_hot.py --results $(POWER_CASES)/power_hot_unlanded.txt --expect-failure
-	python3 scripts/power_hot.py --results $(POWER_CASES)/power_hot_unfed.txt --expect-failure
-	python3 scripts/power_hot.py --results $(POWER_CASES)/power_hot_clean.txt --runs 1 --expect-failure
+	python3 scripts/power_hot.py --supply $(POWER_SUPPLY) --results $(POWER_CASES)/power_hot_bare.txt --expect-failure
+	python3 scripts/power_hot.py --supply $(POWER_SUPPLY) --results $(POWER_CASES)/power_hot_short.txt --expect-failure
+	python3 scripts/power_hot.py --supply $(POWER_SUPPLY) --results $(POWER_CASES)/power_hot_unlanded.txt --expect-failure
+	python3 scripts/power_hot.py --supply $(POWER_SUPPLY) --results $(POWER_CASES)/power_hot_unfed.txt --expect-failure
+	python3 scripts/power_hot.py --supply $(POWER_SUPPLY) --results $(POWER_CASES)/power_hot_clean.txt --runs 1 --expect-failure
 	@$(call must_fail,python3 scripts/power_activity.py --vcd $(POWER)/power.vcd \
 	  --log $(POWER_CASES)/power_sim_unmarked.log --root power_tb.dut --out $(POWER)/selftest)
 	@$(call must_fail,$(call need_file,$(POWER)/no_such.odb,power))
