@@ -473,7 +473,7 @@ Resets.
      - The first lookup and write are taken at edge R+2, and the first register transfer is
        performed at edge R+37 at the earliest.
    * - ``cfg_rst_n``
-     - 3 ``cfg_clk`` cycles (15 ns)
+     - 4 ``cfg_clk`` cycles (20 ns)
      - A transfer cut by the reset has taken effect once or not at all. Read ``COMMAND_STATUS``
        and ``FREE_COUNT`` to learn which.
 

@@ -248,7 +248,8 @@ Entry writes
 ============
 
 A write is accepted at a rising edge of ``clk`` at which ``write_valid`` and ``write_ready`` are both
-high. ``write_valid`` may be raised at any time, and the fields must be valid whenever it is high.
+high, and the write taken is the one on the fields at that edge. ``write_valid`` may be raised at any
+time and may fall before the write is accepted, and the fields must be valid whenever it is high.
 Out of reset, ``write_ready`` is high in the cycle after edge e when fewer than four accepted writes
 remain in the buffer after edge e. The count includes a write accepted at edge e and leaves out the
 writes that issue or are dropped at edge e. The buffer holds four writes and never overflows, so
@@ -266,19 +267,29 @@ Register transfers
 ==================
 
 You request a transfer by raising ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``
-stable, and holding all four until the cycle in which ``reg_ack`` is high. ``reg_ack`` is high for
-one cycle, and for a read ``reg_rdata`` is valid in that cycle. If ``reg_req`` is still high in the
-cycle after ``reg_ack``, it is a new transfer. Only one transfer is in progress at a time.
+stable, and holding all four until the cycle in which ``reg_ack`` is high, in which they may change.
+``reg_ack`` is high for one cycle, and for a read ``reg_rdata`` is valid in that cycle. If ``reg_req``
+is still high in the cycle after ``reg_ack``, it is a new transfer. Only one transfer is in progress
+at a time.
 
-The ``cfg_clk`` side takes ``reg_req`` at edge k and raises its request after it. When the
-transfer is performed at once, ``reg_ack`` is high in the cycle after edge k+3 and you sample it at
-edge k+4. This holds for a command as well when the engine is idle. The ``cfg_clk`` side then takes
-``reg_req`` for the next transfer at edge k+6 at the earliest, once it has seen the acknowledge fall.
+The ``cfg_clk`` side takes ``reg_req`` at edge k and raises its request after it. When the transfer
+is performed at once, the acknowledge reaches the ``cfg_clk`` side within 5 ``clk`` periods of edge
+k and the wire delays of the request and the acknowledge. While a ``cfg_clk`` period is longer than
+that, ``reg_ack`` is high in the cycle after edge k+3 and you sample it at edge k+4. At the design
+clocks this leaves 1.3 ns for the two delays. While two periods are longer, you sample it at edge
+k+5, and otherwise at edge k+6. This holds for a command as well when the engine is idle. The
+``cfg_clk`` side then takes ``reg_req`` for the next transfer at edge k+6 at the earliest, once it
+has seen the acknowledge fall.
 
-Once both resets have ended and the engine is idle, a transfer completes within 12 ``cfg_clk``
-cycles of ``reg_req``, or of the later reset release. A command that waits for the engine adds the
-rest of the engine's fill or hold-off. You should rely on the handshake, not on these lengths. The
-two clocks must keep the ratio given in the Specification, section Register port.
+With the engine idle, a transfer completes within 12 ``cfg_clk`` cycles of ``reg_req`` or of the
+rise of ``cfg_rst_n``, whichever is later. After a core reset, it completes within 36 ``clk`` cycles
+and 8 ``cfg_clk`` cycles of the rise of ``rst_n``, or within 12 ``cfg_clk`` cycles of ``reg_req`` if
+that is later. The 8 become 9 when you sample ``reg_ack`` at edge k+6, and 7 while you sample it at
+edge k+4 and a ``cfg_clk`` period spans at most 12 ``clk`` periods, which gives 61.6 ns at the
+design clocks (the 13th ``cfg_clk`` edge at the latest). These bounds are derived in the
+Specification, section Core reset alone. A command that waits for the engine adds the rest of the
+engine's fill or hold-off. You should rely on the handshake, not on these lengths. The two clocks
+must keep the ratio given in the Specification, section Register port.
 
 A register read or a write to a register other than ``COMMAND`` is performed at once. A write to
 ``COMMAND`` is performed when the engine accepts it, and the transfer is not acknowledged until then.
@@ -384,9 +395,9 @@ length of each pin is derived in the Specification, section Resets.
        transfer has been performed. ``COMMAND_STATUS`` and ``FREE_COUNT`` show the outcome.
    * - ``cfg_rst_n`` rises
      - The ``cfg_clk`` side clears for the last time at edge 2. ``reg_req`` is sampled at edge 3, or
-       at edge 4 when the reset was sampled low at only two edges and the core had acknowledged a
-       transfer as it struck. When the transfer is performed at once, you sample ``reg_ack`` four
-       edges later.
+       at edge 4 when the reset was sampled low at only three edges and the core had acknowledged a
+       transfer as it struck. When the transfer is performed at once, you sample ``reg_ack`` four to
+       six edges later, as in section Register transfers.
    * - Both resets
      - Each has the effect above, and the order of assertion and release is free. The first
        transfer follows the later of the two rules.

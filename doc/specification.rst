@@ -340,7 +340,9 @@ the design clocks (the message model fails below 15). The RTL uses 32.
 
 The register port is correct while a ``cfg_clk`` period spans 3 to 14 ``clk`` periods, which is 6.75
 at the design clocks. The message model passes with a period of 3 to 4, 6 to 7, 10 to 11 and 14 to
-15 ``clk`` edges, and fails with 1 to 2 and with 15 to 16.
+15 ``clk`` edges, and fails with 1 to 2 and with 15 to 16. It leaves out the crossings' wire delays
+and a host that presents a transfer at the first ``cfg_clk`` edge out of reset. Below 5 ``clk``
+periods these two set the minimum length of ``cfg_rst_n`` (section Minimum length of cfg_rst_n).
 
 A transfer in progress whose request is up while the ``cfg_clk`` side sees ``blocked`` high and
 acknowledge low drops its request. It raises it again once it sees ``blocked`` and acknowledge both
@@ -364,7 +366,10 @@ Register map
 Addresses are word addresses of 32-bit registers. Unmapped addresses read 0, and writes to them and
 to read-only registers are ignored. Fields not listed read 0. A counter marked WC is cleared by a
 write of any value. The clear acts before the counts of its own cycle, which are kept. Counters
-saturate at 0xFFFF_FFFF.
+saturate at 0xFFFF_FFFF. A lookup sampled at edge n is counted in ``CORRECTED_COUNT`` or
+``UNCORRECTABLE_COUNT``, and recorded in ``LAST_UNCORRECTABLE``, at edge n+13, and in
+``COLLISION_COUNT`` at edge n+4. A dropped write is counted at the edge after the TX edge that drops
+it.
 
 .. list-table::
    :header-rows: 1
@@ -387,7 +392,7 @@ saturate at 0xFFFF_FFFF.
      - [7:0] ``NUM_SLICES``, [15:8] blocks (``BLOCKS``), [23:16] tables (64)
    * - 0x0002
      - ``COMMAND``
-     - WO
+     - RW
      - 0
      - [5:0] table, [8] operation (0 append, 1 release). A write starts the command. A read returns
        the last accepted command.
@@ -395,8 +400,8 @@ saturate at 0xFFFF_FFFF.
      - ``COMMAND_STATUS``
      - RO
      - 0
-     - [0] busy, [9:8] last result (0 done, 1 no free block, 2 table empty), [21:16] block of the
-       last command (0 after an error)
+     - [0] busy, [9:8] result (0 done, 1 no free block, 2 table empty) and [21:16] block (0 after
+       an error) of the last accepted command, set when it is accepted
    * - 0x0004
      - ``FREE_COUNT``
      - RO
@@ -518,6 +523,19 @@ and the first write are taken at edge R+2. ``blocked`` clears at edge R+34 at th
 ``clk`` side takes its first register transfer at edge R+35 and performs it at edge R+37 at the
 earliest.
 
+A transfer held back by the reset waits for ``blocked`` and three crossings. Edge R follows the rise
+of ``rst_n`` within one ``clk`` cycle, and ``blocked`` clears at edge R+34 when the ``clk`` side
+sees the request low by then. The ``cfg_clk`` side takes the fall at its next edge and raises the
+request two edges later, at edge k of the Interface, section Register transfers, and ``reg_ack`` is
+sampled at edge k+4, k+5 or k+6 as given there. The transfer therefore completes within 35 ``clk``
+cycles, 7, 8 or 9 ``cfg_clk`` cycles and the wire delays of ``rst_n`` and ``blocked`` after the
+rise. The Interface's bound of 36 ``clk`` cycles holds while those two delays together take less
+than one ``clk`` period. Above 12 ``clk`` periods per ``cfg_clk`` period the bound needs at least 8
+``cfg_clk`` cycles, because a request that the ``cfg_clk`` side raised before it saw ``blocked`` can
+hold ``blocked`` past edge R+34. A change that meets a synchroniser's setup and hold window is taken
+at the next edge at the latest, which each step already allows, so the windows add only their setup
+time.
+
 Register port reset alone
 -------------------------
 
@@ -573,27 +591,28 @@ Three sampled edges, plus one period for the edge that may fall inside the windo
 Minimum length of cfg_rst_n
 ---------------------------
 
-#. The request falls after edge C+2. The ``clk`` side sees it low within three ``clk`` edges (two
-   synchroniser flops and the edge that acts), which is 2.2 ns and less than one ``cfg_clk`` period.
-   It then cancels a waiting command, or drops an acknowledge one edge later. An acknowledge is
-   therefore low before edge C+3 and stays low, even one raised by a command accepted just before
-   the ``clk`` side saw the request fall. This argument takes a ``cfg_clk`` period longer than four
-   ``clk`` periods with the synchroniser's margins (5 ns against 2.96 ns). The message model, run at
-   this minimum, also passes with 3 to 4 ``clk`` periods in a ``cfg_clk`` period.
+#. The request falls after edge C+2. The ``clk`` side sees it low within three ``clk`` edges of its
+   arrival (two synchroniser flops and the edge that acts), and at that edge it cancels a waiting
+   command or drops an acknowledge, even one raised by a command accepted one edge before. With the
+   request's and the acknowledge's wire delays at their bound of one ``clk`` period each, the
+   acknowledge is low at its synchroniser within 5 ``clk`` periods of edge C+2 (3.7 ns). That is
+   before edge C+4 at every ratio of section Register port, and the acknowledge stays low. Below 5
+   ``clk`` periods per ``cfg_clk`` period it can still be high at edge C+3.
 #. The acknowledge and ``blocked`` synchronisers on the ``cfg_clk`` side have no reset. At edge j
    the ``cfg_clk`` side acts on the value sampled at edge j-2. A new request must not be raised on a
    view that shows acknowledge low while an old acknowledge is still to be sampled, or the new
    transfer would take the old acknowledge and read data.
-#. A view taken from edge C+2 or later is safe. If it shows the acknowledge high, the ``cfg_clk``
+#. A view taken from edge C+3 or later is safe. If it shows the acknowledge high, the ``cfg_clk``
    side waits for it to fall. If it shows it low, no old acknowledge can be sampled later, by step 1.
-   The first edge out of reset must therefore be C+4 or later, which takes two consecutive low
-   samples (clearing edges C+2 and C+3).
-#. The request is then low for at least two ``cfg_clk`` periods (10 ns), far longer than the ``clk``
-   side needs to see it fall.
+   The first edge out of reset must therefore be C+5 or later, which takes three consecutive low
+   samples (clearing edges C+2, C+3 and C+4).
+#. The request is then low for at least three ``cfg_clk`` periods (15 ns at the design clocks), far
+   longer than the ``clk`` side needs to see it fall.
 
-Two sampled edges, plus one period for the edge that may fall inside the window, give a minimum of
-**3** ``cfg_clk`` **cycles** (15 ns). With exactly two sampled edges, the view at the first edge out
-of reset can still show an old acknowledge high, and the first transfer then starts one edge later.
+Three sampled edges, plus one period for the edge that may fall inside the window, give a minimum of
+**4** ``cfg_clk`` **cycles** (20 ns). With exactly three sampled edges, the view at the first edge
+out of reset can still show an old acknowledge high, and the first transfer then starts one edge
+later.
 
 Clock gating
 ============
@@ -947,7 +966,7 @@ feed points and holds the slice to 0.5%. The top counts each slice at its own ru
 The top's drop is also run with one slice at its worst-state power and the other seven idle, once
 for each of the eight slice positions, and each run is held to the top's 2.0%. A slice whose traffic
 is concentrated draws far more than its average, and the averaged run cannot show that peak under
-the top's grid. These runs are part of the power sign-off plan and are not built yet.
+the top's grid. ``make slice-hot-drop`` makes these runs.
 
 Scan
 ====

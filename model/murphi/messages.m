@@ -20,7 +20,7 @@ const
   TAGS: 4;
   GENERATIONS: 3;
 
-  -- cfg_clk edges that a transfer can wait once both resets have ended and the engine is idle
+  -- cfg_clk edges that a transfer can wait with the engine idle, after its start and the core reset
   WAIT_LIMIT: 11;
 
 type
