@@ -20,6 +20,8 @@ module mpa_pool_tb;
   localparam int HISTORY = 1024;
 
   // Reset timing, in edges of the pin's own clock
+  // cfg_rst_n is mostly pulsed for 3 cycles, one below its minimum of 4, which the design clocks
+  // allow, so the bench also sees the shorter reset.
   localparam int RESET_SYNC = 2;
   localparam int CORE_RESET_MIN = 4;
   localparam int CFG_RESET_MIN = 3;

@@ -8,7 +8,9 @@ module reset_check_tb;
   localparam realtime CLK_PERIOD = 0.74ns;
   localparam realtime CFG_PERIOD = 5ns;
 
-  // Minimum reset lengths in periods of each pin's own clock
+  // Reset lengths in periods of each pin's own clock
+  // rst_n is held for its minimum and cfg_rst_n for 3 cycles, one below its minimum of 4, which the
+  // design clocks allow.
   // The plusargs core_reset_cycles and cfg_reset_cycles set other lengths for trials.
   int core_reset_cycles = 4;
   int cfg_reset_cycles = 3;
