@@ -48,6 +48,7 @@ def write_sources(arguments):
         path = os.path.join(arguments.out, f"{net}.vsrc")
         with open(path, "w") as sources:
             for layer, x, y in points[net]:
+                y += arguments.shift.get(net, 0.0)
                 sources.write(f"{x:.3f}, {y:.3f}, {arguments.size:g}, {volts:g}\n")
         layers = sorted({point[0] for point in points[net]})
         print(f"power_drop: {path}: {len(points[net])} sources on {', '.join(layers)} at {volts:g} V")
@@ -140,6 +141,8 @@ def main():
     sources.add_argument("--out", required=True)
     sources.add_argument("--supply", type=float, required=True, help="the corner's supply in V")
     sources.add_argument("--size", type=float, default=0.288, help="side of a source in um")
+    sources.add_argument("--shift", nargs=2, action="append", default=[], metavar=("NET", "UM"),
+                         help="move a net's sources north by this much, for studies of the pitch")
     verdict = commands.add_parser("judge", help="judge the worst drop of each net")
     verdict.add_argument("--landing", required=True)
     verdict.add_argument("--results", required=True)
@@ -150,6 +153,7 @@ def main():
     verdict.add_argument("--key", help="the check's key in the pending list")
     arguments = parser.parse_args()
     if arguments.command == "sources":
+        arguments.shift = {net: float(um) for net, um in arguments.shift}
         write_sources(arguments)
     else:
         judge(arguments)

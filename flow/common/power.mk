@@ -139,6 +139,28 @@ macro-drop: $(POWER)/drop/drop.txt
 	python3 scripts/power_drop.py judge --landing $(POWER_LANDING) --results $< \
 	  --supply $(POWER_SUPPLY) --limit $(SLICE_DROP_LIMIT) --pending $(POWER_PENDING) --key power/macro-drop
 
+# Drop of the macros alone
+# The slice's grid is solved with only the busy lanes' macros drawing power, which shows how the
+# landing points feed each macro. MACRO_SHIFT moves a rail's landing rows, for example "VSS 4.0".
+MACRO_BUSY ?= 0 1 2 3 4
+MACRO_SHIFT ?=
+
+.PHONY: macro-drop-study
+macro-drop-study: private PNR_THREADS := $(POWER_THREADS)
+macro-drop-study: $(POWER_SCRIPTS) flow/common/power_macros.tcl
+	@$(call need_file,$(POWER_SLICE_DB),macros)
+	@$(call need_file,$(POWER_LANDING),macros)
+	@mkdir -p $(POWER)/macros
+	@python3 scripts/power_drop.py sources --landing $(POWER_LANDING) --out $(POWER)/macros \
+	  --supply $(POWER_SUPPLY) --size $(SOURCE_SIZE) $(if $(MACRO_SHIFT),--shift $(MACRO_SHIFT))
+	@LEVEL_DIR=$(mpa_slice_FLOW) DESIGN=mpa_slice SDC_FILE=$(mpa_slice_FLOW_SDC) CORNER=$(POWER_CORNER) \
+	  STAGE_IN=$(POWER_SLICE_DB) POWER_RESULTS=$(POWER)/macros/drop POWER_SOURCES=$(POWER)/macros \
+	  POWER_SUPPLY=$(POWER_SUPPLY) POWER_ACTIVE_MW=$(ACTIVE_MACRO_MW) POWER_IDLE_MW=$(IDLE_MACRO_MW) \
+	  POWER_BUSY_LANES="$(MACRO_BUSY)" \
+	  $(PNR_RUN) flow/common/power_macros.tcl > $(POWER)/macros/drop.log 2>&1 \
+	  || { tail -n 20 $(POWER)/macros/drop.log; exit 1; }
+	@grep "^macros:" $(POWER)/macros/drop.log
+
 # Top drop with one hot slice
 # Each rail is fed at the bump points of the top's sign-off configuration, and each slice draws its
 # power at the points where the top's grid lands on its supply pins. The hot slice draws its cells'
