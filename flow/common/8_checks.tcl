@@ -35,24 +35,35 @@ foreach net [$block getNets] {
   }
 }
 
+# Define each mode's corners
+# The mode is the second word of the SDC file's name (mpa_slice.func.sdc). A mode replaces the
+# flow SDC that the stage opened with.
+set modes {}
+foreach sdc $::env(MODE_SDC_FILES) {
+  set mode [lindex [split [file tail $sdc] .] end-1]
+  lappend modes $mode
+  set_mode $mode
+  define_scene ${mode}_$slow_corner -mode $mode -liberty $slow_libs
+  if {$fast_problem eq ""} {
+    define_scene ${mode}_$fast_corner -mode $mode -liberty $fast_libs
+  }
+}
+
 # Extract a routed block's wires before the modes are read
-# The port budgets count from the register nearest the mean clock arrival, which a mode picks when
-# its constraints are read. Without wires it picks another register than sign-off does, and on the
-# routed top that moved the port paths' slack by up to 10 ps.
+# The port budgets count from the register nearest the mean clock arrival at every corner, which a
+# mode picks when its constraints are read. With the wires on the slow corner alone it picks another
+# register than the flow and sign-off do, and on the routed top that moved an input's hold at FF
+# by 13 ps.
 if {$routed} {
   source $platform_dir/setRC.tcl
   extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 }
 
 # Read each mode and keep what matched nothing
-# The mode is the second word of the SDC file's name (mpa_slice.func.sdc). A mode replaces the
-# flow SDC that the stage opened with.
-set modes {}
 set timed_modes {}
 set unmatched {}
 foreach sdc $::env(MODE_SDC_FILES) {
   set mode [lindex [split [file tail $sdc] .] end-1]
-  lappend modes $mode
   set_mode $mode
   utl::teeStringBegin
   set failed [catch {read_sdc $sdc} message]
@@ -69,10 +80,6 @@ foreach sdc $::env(MODE_SDC_FILES) {
   }
   dict set unmatched $mode $lines
   lappend timed_modes $mode
-  define_scene ${mode}_$slow_corner -mode $mode -liberty $slow_libs
-  if {$fast_problem eq ""} {
-    define_scene ${mode}_$fast_corner -mode $mode -liberty $fast_libs
-  }
 }
 
 # Set the wire values for every scene
