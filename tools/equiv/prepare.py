@@ -4,6 +4,7 @@
 import argparse
 import fnmatch
 import gzip
+import itertools
 import os
 import re
 import sys
@@ -264,12 +265,92 @@ class Buffers:
             chain.append(net)
         return chain
 
+    def lone_driver(self, net):
+        """The function, inputs and connections of the one-output cell that alone drives net."""
+        if len(self.drivers.get(net, [])) != 1:
+            return None
+        instance, pin = self.drivers[net][0]
+        pins = self.cells.get(instance.group(1), {}).get("pins", {})
+        outputs = [name for name, values in pins.items() if values.get("direction") == "output"]
+        function = pins.get(pin, {}).get("function")
+        if outputs != [pin] or not function:
+            return None
+        inputs = [name for name, values in pins.items() if values.get("direction") == "input"]
+        if set(re.findall(r"[A-Za-z_]\w*", function)) - set(inputs):
+            return None
+        return truth_table(function, inputs), inputs, connections(instance)
+
+    def same_signal(self, net, other, depth=2):
+        """Whether two nets carry one signal: buffered from one net, or driven by clones.
+
+        A clone is a cell of the same function whose inputs, in some order, carry the signals of
+        the other cell's inputs, as the timing repair leaves when it copies a gate."""
+        if set(self.sources(net)) & set(self.sources(other)):
+            return True
+        if depth == 0:
+            return False
+        first = self.lone_driver(self.sources(net)[-1])
+        second = self.lone_driver(self.sources(other)[-1])
+        if first is None or second is None or len(first[1]) != len(second[1]):
+            return False
+        table, inputs, pins = first
+        other_table, other_inputs, other_pins = second
+        for order in itertools.permutations(other_inputs):
+            if all(pins.get(pin) and other_pins.get(mate) and
+                   self.same_signal(pins[pin], other_pins[mate], depth - 1)
+                   for pin, mate in zip(inputs, order)) and \
+                    table == reorder(other_table, other_inputs, order):
+                return True
+        return False
+
+
+def truth_table(function, inputs):
+    """The output of a Liberty function for every value of its inputs, first input lowest."""
+    tokens = re.findall(r"[A-Za-z_]\w*|[!'*&+|^()]|\S", function)
+    python, previous = [], None
+    for token in tokens:
+        operand_start = token[0].isalpha() or token[0] == "_" or token in ("(", "!")
+        if operand_start and previous is not None and (previous[0].isalnum() or
+                                                       previous[0] == "_" or previous in (")", "'")):
+            python.append("&")
+        if token[0].isalpha() or token[0] == "_":
+            if token not in inputs:
+                raise ValueError(f"the function {function} names {token}, which is no input")
+            python.append(f"v[{inputs.index(token)}]")
+        elif token == "!":
+            python.append("1^")
+        elif token == "'":
+            python.append("^1")
+        elif token in "*&":
+            python.append("&")
+        elif token in "+|":
+            python.append("|")
+        elif token in "^()":
+            python.append(token)
+        else:
+            raise ValueError(f"the function {function} has {token}, which is no operator")
+        previous = token
+    expression = compile("".join(python), function, "eval")
+    return tuple(eval(expression, {}, {"v": [(row >> bit) & 1 for bit in range(len(inputs))]}) & 1
+                 for row in range(1 << len(inputs)))
+
+
+def reorder(table, inputs, order):
+    """The table of a function whose inputs are given in another order."""
+    position = [inputs.index(pin) for pin in order]
+    result = []
+    for row in range(1 << len(inputs)):
+        original = sum(((row >> bit) & 1) << position[bit] for bit in range(len(inputs)))
+        result.append(table[original])
+    return tuple(result)
+
 
 def fold_gate_copies(text, cells):
     """Drive the output of each copy of a clock gate from the output of the gate it copies.
 
     A copy is named after its gate with _splitN and must be of the same kind, with its clock,
-    enable and test pins on the gate's nets or on nets buffered from them."""
+    enable and test pins on the gate's nets, on nets buffered from them, or on nets driven by
+    clones of their drivers."""
     instances = [instance for instance in INSTANCE.finditer(text) if instance.group(1) != "module"]
     by_name = {instance_name(instance): instance for instance in instances}
     buffers = Buffers(instances, cells)
@@ -291,10 +372,10 @@ def fold_gate_copies(text, cells):
             if pin is None:
                 continue
             copy_net, gate_net = copy_pins.get(pin), gate_pins.get(pin)
-            if not copy_net or not gate_net or \
-                    not set(buffers.sources(copy_net)) & set(buffers.sources(gate_net)):
+            if not copy_net or not gate_net or not buffers.same_signal(copy_net, gate_net):
                 raise ValueError(f"the {pin} pin of the clock gate copy {name} ({copy_net}) is not "
-                                 f"on the net of {gate_name} ({gate_net}) or buffered from it")
+                                 f"on the net of {gate_name} ({gate_net}) or buffered from it "
+                                 f"or from a clone of its driver")
         pin = copy_roles[1]["out"]
         copy_net, gate_net = copy_pins.get(pin), gate_pins.get(pin)
         if not copy_net or not gate_net or len(buffers.drivers.get(copy_net, [])) != 1:
