@@ -20,10 +20,3 @@ set_case_analysis 0 [get_pins -quiet *clock_gate*/SE]
 # later than this timer does, and it missed by 15 ps at SS on the spine floorplan. Here it is due 30 ps
 # earlier, so that repair leaves that much more on its paths.
 set_input_delay {*}$core -max 400 [get_ports write_valid]
-
-# write_ready leaves from the core reset synchroniser, whose clock leaf shares only the first
-# levels of the tree with the registers near the mean arrival. Which of those registers the port
-# budgets count from turns on a picosecond of extraction, and between two of them this path's
-# clock pessimism removal differs by about 20 ps, so the flat timing read it 2.8 ps late where
-# sign-off met it. Here it is due 30 ps earlier, so that repair leaves that much more on it.
-set_output_delay {*}$core -max 400 [get_ports write_ready]
