@@ -20,3 +20,13 @@ set_case_analysis 0 [get_pins -quiet *clock_gate*/SE]
 # later than this timer does, and it missed by 15 ps at SS on the spine floorplan. Here it is due 30 ps
 # earlier, so that repair leaves that much more on its paths.
 set_input_delay {*}$core -max 400 [get_ports write_valid]
+
+# write_ready leaves from the core reset synchroniser, whose clock leaf shares only the first
+# levels of the tree with the registers near the mean arrival, and which of those registers the
+# port budgets count from differs between sessions. The flat timing counts from one whose clock
+# pessimism removal on this path is 39 ps less than in the layout's timer. Once the tree is built,
+# the port is due 30 ps earlier here, so that repair leaves that much more on it. Before the tree
+# it stays as it is, since the repair it brought then changed the tree and the slices' budgets.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_output_delay {*}$core -max 400 [get_ports write_ready]
+}

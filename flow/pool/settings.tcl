@@ -132,10 +132,10 @@ set route_rounds 64
 # repeat every 5.4 um, twice as often as M7, because the spread from the bumps on these two layers
 # is the largest part of the top's drop (Top drop with a hot slice). Over each slice, M6 straps at
 # the landing pitch cross the slice's M5 supply straps, and the slice's own drop analysis is fed at
-# exactly those crossings. A pair lands every 5.4 um, as over the spine's cells: with a pair every
-# 10.8 um, the busy macros' current ran up to 10 um along the slice's narrow M5 straps, and the
-# clustered macro drop reached 0.61% of the SS supply on VSS. The pins on the south and north edges
-# keep clear of the core M5 straps, whose pairs repeat every 5.4 um.
+# exactly those crossings. A pair lands every 5.4 um, as over the spine's cells, because a macro's
+# M4 supply pins run east to west only and its current climbs the slice's narrow M5 straps to the
+# nearest landing. The pins on the south and north edges keep clear of the core M5 straps, whose
+# pairs repeat every 5.4 um.
 set core_strap_width 0.12
 set core_strap_spacing 0.072
 set core_strap_pitch 5.4
