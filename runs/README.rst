@@ -291,7 +291,25 @@ did not produce the figure.
      - --
      - 0
      - 10,464
-
+   * - `power-ss`_ (slice)
+     - mpa_slice
+     - sign-off with drop and power at SS, SIGNOFF PASS
+     - +14.2
+     - 0
+     - +14.5
+     - --
+     - 0
+     - 3,499
+   * - `power-ss`_ (top)
+     - mpa_pool
+     - landing every 5.4 um, sign-off with drop and power at SS, SIGNOFF PASS
+     - +17.1
+     - 0
+     - +11.7
+     - --
+     - 0
+     - 10,547
+.. _power-ss: power-ss.rst
 .. _slice-budgets: slice-budgets.rst
 .. _pool-routed-eco: pool-routed-eco.rst
 .. _release-1.0: release-1.0.rst
