@@ -79,12 +79,12 @@ Review of the plan
      - Four lookups and a write on five blocks of one row put eight active macros in that row, 54%
        more current than the even spread of 0.975 mW a macro that the slice's drop was judged on.
      - Serious
-     - The project's own drop check puts 10 active macros at 1.5 mW in the positions farthest from
-       the feed points and holds the slice to 0.5%.
+     - The project's own drop check puts 10 active macros at 1.5 mW, in every choice of five
+       blocks, and holds the slice to 0.5% at SS.
      - ``make macro-drop`` (Power checks)
-     - Fixed. Strap pairs every 4.944 um put two pairs over every lane channel, and the check
-       bounds the activity that it propagates. It reads 0.497% on VSS at a macro with the slice's
-       0.12 um straps (Slice 62% floorplan, section Strap vias)
+     - Fixed. Strap pairs every 4.944 um put two pairs over every lane channel, the top lands on
+       the slice every 5.4 um, and the check bounds the activity that it propagates. At SS it
+       reads 0.234% on VSS (Power at SS in ``runs/``)
    * - R8
      - The slice's run was fed along every M5 strap while the top saw the slice's current enter at
        the same pins, so the drop along the straps between the top's landing points counted in
@@ -361,7 +361,8 @@ earlier view. The first two findings are serious.
      - The power ratio is measured again, and the specification's totals are brought up to date
        (11,991 of the top's 12,687 flip-flops not clocked when idle).
      - ``make power-ratio``
-     - Closed. The pool's idle power is 7.7% of full load against 7.0% before, within 15%.
+     - Closed. The pool's idle power at SS is 9.0% of full load, within 15% (Power at SS in
+       ``runs/``).
    * - B7
      - The stronger drive of the RM registers is not held, and some comments of the placement script
        are stale.

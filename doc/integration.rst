@@ -8,10 +8,10 @@ place, time, supply and test the pool in the chip, and what the pool's own layou
 slice. The ports themselves are described in the Interface, and the rules behind them in the
 Specification.
 
-Figures in these notes come from the layouts of release 1.1 (commit ``0eacaed``), which are those
-of the run record Slice budgets: the release run rebuilt both levels from a clean checkout byte for
-byte and signed both off again (Release 1.1 in ``runs/``). Each figure names the target or
-sign-off run that gave it on these layouts. A figure marked *estimate* rests on the slice's abstract
+Figures in these notes come from the layouts of commit ``c7c5771``, on which both levels were
+signed off again with the static drop and the idle power at SS (Power at SS in ``runs/``). The
+slice's layout is that of release 1.1. Each figure names the target or sign-off run that gave it on
+these layouts. A figure marked *estimate* rests on the slice's abstract
 or on the block macros' typical-only timing view, and is not a flat or sign-off figure.
 
 Views
@@ -82,7 +82,7 @@ The chip's own run is the first to use them.
 The pool's timing views leave out the path exceptions that name an end (the one-period bounds
 between ``clk`` and ``cfg_clk`` and their dropped hold checks), so on paths between the two clocks
 a view can be tighter than the pool. The slow view of the final top gives ``clk`` a minimum period
-of 728 ps against the 740 ps of the constraints, and the slice's slow view gives 733 ps (both
+of 723 ps against the 740 ps of the constraints, and the slice's slow view gives 733 ps (both
 *estimate*, from the views that each level's abstract stage wrote, ``make pool-abstract`` and
 ``make slice-abstract``).
 
@@ -176,7 +176,7 @@ terms of the top's worst pin at SS, the budget, and the margin that each level k
 the budget less its worst pin, and the slice's is its own worst slack at that budget, which is its
 share of the period after the uncertainty and setup. The figures come from ``make budget-figures``
 and from the layout's timer on the routed slice with its functional constraints, on the layouts of
-commit ``016294d``. The top's figures are
+commit ``c7c5771``. The top's figures are
 *estimates*, because the top times the slices by their view.
 
 .. list-table:: Maximum budgets and their derivation at SS (ps)
@@ -193,120 +193,120 @@ commit ``016294d``. The top's figures are
      - Slice's slack
      - Pins
    * - ``lookup*_key``
-     - +47.3
-     - 146.1
-     - 28.2
-     - 221.6
+     - +43.0
+     - 147.8
+     - 27.1
+     - 217.9
      - 320
-     - 98.4
+     - 102.1
      - 38.8
      - 2,816
    * - ``lookup*_row``
-     - +41.6
-     - 146.7
-     - 27.2
-     - 215.5
+     - +38.2
+     - 152.6
+     - 20.9
+     - 211.7
      - 320
-     - 104.5
+     - 108.3
      - 28.7
      - 256
    * - ``write_data*``
-     - +40.2
-     - 143.8
-     - 44.9
-     - 228.9
+     - +36.6
+     - 146.6
+     - 41.3
+     - 224.5
      - 320
-     - 91.1
+     - 95.5
      - 15.0
      - 1,024
    * - ``write_row*``
-     - +37.1
-     - 158.2
-     - 49.4
-     - 244.7
+     - +34.8
+     - 160.9
+     - 49.1
+     - 244.8
      - 320
-     - 75.3
+     - 75.2
      - 67.0
      - 64
    * - ``reset``
-     - +21.6
-     - 170.9
-     - 30.6
-     - 223.1
+     - +20.6
+     - 172.3
+     - 34.1
+     - 227.0
      - 320
-     - 96.9
+     - 93.0
      - 115.0
      - 8
    * - ``lookup*_valid``
-     - +45.3
-     - 142.5
-     - 29.8
-     - 217.6
+     - +42.6
+     - 142.9
+     - 29.9
+     - 215.4
      - 245
-     - 27.4
+     - 29.6
      - 11.0
      - 32
    * - ``lookup*_block``
-     - +42.9
-     - 137.1
-     - 18.3
-     - 198.3
+     - +40.2
+     - 142.9
+     - 19.0
+     - 202.1
      - 245
-     - 46.7
+     - 42.9
      - 11.5
      - 96
    * - ``write_valid``
-     - +46.3
-     - 162.6
-     - 29.8
-     - 238.7
+     - +42.8
+     - 155.3
+     - 27.0
+     - 225.1
      - 245
-     - 6.3
+     - 19.9
      - 17.9
      - 8
    * - ``write_block*``
-     - +41.3
-     - 143.7
-     - 20.8
-     - 205.8
+     - +37.8
+     - 142.7
+     - 20.5
+     - 201.0
      - 245
-     - 39.2
+     - 44.0
      - 49.4
      - 24
    * - ``clock_enable``
-     - +41.9
-     - 152.2
-     - 32.8
-     - 226.9
+     - +43.1
+     - 152.3
+     - 31.6
+     - 227.0
      - 235
-     - 8.1
+     - 8.0
      - 21.0
      - 8
    * - ``result*``
-     - 67.4 (setup and clock)
+     - 63.4 (setup and clock)
      - --
-     - 282.6 (3 repeaters, 181 um)
-     - 350.0
+     - 284.5 (3 repeaters, 181 um)
+     - 347.9
      - 380
-     - 30.0
+     - 32.1
      - 79.5
      - 1,120
    * - ``scan_in*``
-     - +46.1
-     - 133.9
-     - 1.4
-     - 181.4
+     - +42.9
+     - 130.0
+     - 1.2
+     - 174.1
      - 340
-     - 158.6
+     - 165.9
      - 76.4
      - 32
    * - ``scan_out*``
-     - 59.6 (setup and clock)
+     - 59.1 (setup and clock)
      - --
-     - 113.5 (3 repeaters)
-     - 173.1
+     - 113.6 (3 repeaters)
+     - 172.7
      - 340
-     - 166.9
+     - 167.3
      - 75.4
      - 32
 
@@ -314,8 +314,8 @@ The key, row and write data go straight into the slice's PI registers, and so do
 its reset flop, so they take the longest budget. The valids and block numbers feed the slice's grant
 decode before PI, and the clock enable meets the entry gate at the root of the slice's tree, about
 300 ps ahead of its registers, where the gate takes about 100 ps of setup. These get what the
-slice's paths leave, and the top's margins there are the thinnest: 6.3 ps on ``write_valid`` and
-8.1 ps on ``clock_enable``. The station flops that launch into a slice are clocked 22 to 47 ps after
+slice's paths leave, and the top's margins there are the thinnest: 8.0 ps on ``clock_enable`` and
+19.9 ps on ``write_valid``. The station flops that launch into a slice are clocked 21 to 44 ps after
 its registers, although each slice is balanced 15 ps after the mean of its station's registers
 (section Clock). The balance moves time from the outputs to the inputs: at 25 ps the inputs'
 shortest paths fell 3.6 ps under the slice registers' clock at FF. The results
@@ -328,11 +328,11 @@ the period and keeps their hold checks.
 The minimum budgets let an input change up to 10 ps, and an output up to 20 ps (``scan_out`` 25 ps),
 before the slice registers' mean clock. The station flops beside the pins have almost no wire after
 them, and the RM registers may be clocked after the slice's registers, so the hold side at the
-boundary is not free. At FF the top's shortest times outside are 2.9 ps on a key pin, 4.1 ps on a
-row pin, 5.6 ps on a write data pin, -0.7 ps on a ``scan_in`` pin, -10.2 ps on a result pin and
--14.8 ps on a ``scan_out`` pin, and at least 7.3 ps on the other groups, so the top keeps its
-minimum budgets at FF by at least 9.3 ps (the ``scan_in`` pin). The shortest paths are measured at
-SS too, where the least margin is 7.7 ps, on a ``scan_out`` pin at -17.3 ps against its -25 ps. The
+boundary is not free. At FF the top's shortest times outside are 3.4 ps on a key pin, 4.3 ps on a
+row pin, 6.5 ps on a write data pin, 0.8 ps on a ``scan_in`` pin, -8.1 ps on a result pin and
+-12.5 ps on a ``scan_out`` pin, and at least 7.7 ps on the other groups, so the top keeps its
+minimum budgets at FF by at least 10.8 ps (the ``scan_in`` pin). The shortest paths are measured at
+SS too, where the least margin is 10.0 ps, on a ``scan_out`` pin at -15.0 ps against its -25 ps. The
 slice keeps hold at these budgets with at least 16.4 ps at FF (``write_data``).
 
 ``make budget-figures`` measures what the routed top takes outside each slice pin, in a session for
@@ -369,21 +369,21 @@ at every register and macro clock pin of the pool, midway between early and late
      - SS
      - FF
    * - ``clk``, the top's 12,614 registers
-     - 697.5 to 729.5
-     - 383.9 to 407.4
+     - 694.5 to 728.2
+     - 381.8 to 402.2
    * - ``clk``, the 3,881 registers of each slice, over all eight
-     - 699.2 to 773.7
-     - 386.8 to 430.6
+     - 698.0 to 772.1
+     - 385.7 to 429.2
    * - ``clk``, the 16 macros of each slice, over all eight
-     - 681.8 to 757.7
-     - 371.0 to 418.2
+     - 680.7 to 756.2
+     - 369.9 to 416.9
    * - ``cfg_clk``, the top's 73 registers
-     - 145.3 to 148.0
-     - 75.6 to 76.7
+     - 146.6 to 148.4
+     - 75.5 to 77.2
 
 The skew across both levels is held to 120 ps. Over the 43,662 ``clk`` registers of both levels the
-spread is 76.2 ps at SS and 46.6 ps at FF, and over the 73 ``cfg_clk`` registers it is 2.7 ps and
-1.1 ps (``make clock-skew``).
+spread is 77.6 ps at SS and 47.4 ps at FF, and over the 73 ``cfg_clk`` registers it is 1.8 ps and
+1.7 ps (``make clock-skew``).
 
 The timing views give the insertion delay as an early and a late table by the pin's slew. ``make
 budget-figures`` reads the pool's from its views, and the slice's row comes from the slice's views
@@ -398,9 +398,9 @@ by the same reading.
      - TT
      - FF
    * - ``mpa_pool`` ``clk``
-     - 662 to 772
-     - 471 to 556
-     - 361 to 432
+     - 661 to 771
+     - 470 to 555
+     - 360 to 431
    * - ``mpa_pool`` ``cfg_clk``
      - 118 to 124
      - 84 to 88
@@ -412,14 +412,14 @@ by the same reading.
 
 Inside the pool, the top's tree balances each slice's clock pin by the slice's insertion delay
 against its pair's station registers, aiming 15 ps late. Against the mean clock of its station's
-1,434 registers, each slice's registers are clocked 5.7 to 32.2 ps later at SS, and 2.7 ps earlier
-to 15.2 ps later at FF (*estimate*, ``make budget-figures``).
+1,434 registers, each slice's registers are clocked 7.8 to 32.0 ps later at SS, and 0.7 ps earlier
+to 15.0 ps later at FF (*estimate*, ``make budget-figures``).
 
 Timing of the final layouts
 ===========================
 
 Both levels meet setup at SS and hold at FF in the functional mode. The figures come from the
-release run of release 1.1 (Release 1.1 in ``runs/``). The slice's come from its full sign-off run,
+layouts of commit ``c7c5771`` (Power at SS in ``runs/``). The slice's come from its full sign-off run,
 which ends SIGNOFF PASS. The top's come from its full sign-off run
 (``signoff run signoff/mpa_pool.toml --record``), which times the slices by their view. Flat
 timing reads both levels as netlists and confirms the top's figures.
@@ -435,21 +435,21 @@ timing reads both levels as netlists and confirms the top's figures.
      - +14.2 ps
      - +14.5 ps
    * - Top, sign-off run (``signoff run signoff/mpa_pool.toml --record``)
-     - +15.9 ps
-     - +9.5 ps
+     - +17.1 ps
+     - +11.7 ps
    * - Both levels flat, worst path (``make flat-timing``)
      - +6.6 ps
-     - +10.5 ps
+     - +12.1 ps
    * - Both levels flat, worst path across the slice boundary
-     - +66.9 ps
-     - +32.5 ps
+     - +67.0 ps
+     - +34.0 ps
 
 The top's worst paths in its own run go from the write port's pins to their port registers
-(``write_key[37]`` for setup, ``write_key[17]`` for hold). The slice's worst setup path in its own
+(``write_key[83]`` for setup, ``write_key[24]`` for hold). The slice's worst setup path in its own
 run starts at ``lookup3_valid``, within its budget, and its worst hold path is a scan path. The flat
 run's worst setup path lies inside a slice (ECC syndrome), its worst hold path is the top's
-``write_key[17]`` input, and its worst path across the boundary is the clock enable into a slice's
-entry gate. In the shift mode flat timing keeps +356.3 ps of setup at SS and +10.5 ps of hold at FF.
+``write_table[0]`` input, and its worst path across the boundary is the clock enable into a slice's
+entry gate. In the shift mode flat timing keeps +367.7 ps of setup at SS and +12.1 ps of hold at FF.
 Sign-off and flat timing time the block macros by their typical-only view at every corner, so a
 path through a macro is an *estimate*. No worst path of this table passes through a macro.
 
@@ -522,9 +522,9 @@ netlists.
 Supply
 ======
 
-The static drop limit of 2.5% of the typical 0.7 V is shared between the levels, because their
-drops add. The top may drop 2.0% (14 mV) and a slice 0.5% (3.5 mV). The chip's own grid and bumps
-come on top of these.
+The static drop limit of 2.5% is shared between the levels, because their drops add. Every drop run
+below is made at SS, 0.63 V and 100 C, where the top may drop 2.0% (12.6 mV) and a slice 0.5%
+(3.15 mV). The chip's own grid and bumps come on top of these.
 
 The pool is fed from its M9 straps, 1.6 um wide and 5.4 um apart for each rail. Its drop analysis
 takes the chip's bump sites on a 50 um grid for each rail under 16 um pads, and each bump feeds its
@@ -533,8 +533,8 @@ on the 479.52 by 527.04 um outline, which ``make feed-points`` writes to
 ``signoff/mpa_pool.bumps.toml``. A chip that puts its bumps elsewhere must run the pool's drop again
 at its own sites.
 
-The top lands on each slice's M5 straps through M6 straps every 10.8 um, at 440 points a rail, and
-the slice's own drop run is fed at exactly those landing points
+The top lands on each slice's M5 straps through a pair of M6 straps every 5.4 um, at 880 points a
+rail, and the slice's own drop run is fed at exactly those landing points
 (``signoff/mpa_slice.landing.toml``). ``make check-feed`` fails when the top's grid has moved away
 from either file, and it passes on the final layouts.
 
@@ -548,24 +548,26 @@ from either file, and it passes on the final layouts.
      - Run
    * - Top at the workload, fed at the bumps
      - 2.0%
-     - 1.00% on ``VDD`` and 0.78% on ``VSS``
+     - 0.92% on ``VDD`` and 0.72% on ``VSS``
      - The sign-off run of ``mpa_pool`` (``ir``)
    * - Slice, fed at the landing points (*estimate*)
      - 0.5%
-     - 0.15%
+     - 0.14%
      - The sign-off run of ``mpa_slice`` (``ir``)
    * - Slice with its busiest macros clustered
      - 0.5%
-     - 0.497% on ``VSS`` and 0.327% on ``VDD``
+     - 0.234% on ``VSS`` and 0.195% on ``VDD``
      - ``make macro-drop``
    * - Top with one slice at its worst state, each slice in turn (*estimate*)
      - 2.0%
-     - 1.67% on ``VDD`` and 1.46% on ``VSS`` at the hot slice's landing points, and at most 1.22%
+     - 1.72% on ``VDD`` and 1.52% on ``VSS`` at the hot slice's landing points, and at most 1.18%
        at the top's own cells
      - ``make slice-hot-drop``
 
-Every run of this table that was made on these layouts passes its limit. The clustered run keeps
-0.003 points of its limit, at a macro of lane 4. The slice's sign-off run takes the macros' power
+Every run of this table that was made on these layouts passes its limit. The clustered run is worst
+at a key register of the port region, and its worst macro drops 0.158% on ``VSS``. The hot-slice
+run keeps the Liberty's clock energy of 3.6 mW for each active macro, above the stated 1.5 mW. The
+slice's sign-off run takes the macros' power
 from their typical-only view, and the hot-slice run draws each slice's current at its landing points
 through the slice's abstract, so both are estimates. The hot-slice run is worst with
 ``upper_pairs.u_slice6`` or ``upper_pairs.u_slice7`` hot, at their landing points in the die's

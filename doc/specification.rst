@@ -749,7 +749,7 @@ block, tail and table, and the free list's tail). A group with a reset has the r
 enable, so it takes its reset value at the same edges as before.
 
 With no traffic, the top's ungated registers, its clock tree, the gates and leakage remain, and the
-standard-cell power must stay within 15% of its full-load figure.
+standard-cell power at SS must stay within 15% of its full-load figure.
 
 Clock trees
 ===========
@@ -931,15 +931,18 @@ Power
 =====
 
 The static drop limit of 2.5% is divided into 2.0% for the top and 0.5% for a slice, because the drops
-of the two levels add. At the typical 0.7 V these are 14 mV and 3.5 mV.
+of the two levels add. Drops and power are taken at SS, 0.63 V and 100 C, as every other target, where
+these are 12.6 mV and 3.15 mV.
 
 The top's grid is fed from M9. For the drop analysis, the feed points stand on the M9 straps at the
 chip's bump sites, taken as a 50 um pitch for each rail under 16 um pads, and each rail's M9 straps
 are placed so that one runs under every pad of that rail. The 479.52 by 527.04 um outline then has
 about 100 bump sites per rail, and no point of the die is more than 35 um (half the diagonal of a 50 um
-cell) from one. The top's grid lands on the slice's M5 straps through M6 straps at a fixed pitch
-over the slices, and the slice's own run is fed at exactly those landing points. The drop along the
-M5 straps between landing points therefore counts in the slice's share.
+cell) from one. The top's grid lands on the slice's M5 straps through a pair of M6 straps every 5.4
+um over the slices, and the slice's own run is fed at exactly those landing points. The drop along
+the M5 straps between landing points therefore counts in the slice's share. The pitch is that short
+because a macro's M4 supply pins run east to west only, so its current climbs the slice's narrow M5
+straps to the nearest landing.
 
 Every macro is charged its idle 0.1 mW, and an accessed macro also carries the Liberty's clock
 energy of 3.6 mW. This is above the 1.5 mW active estimate, so the sign-off figure is conservative.
@@ -952,16 +955,16 @@ steady state has 10 of its 16 macros active.
 
    * - Slice state
      - Macro power
-     - Current at 0.7 V
+     - Current at 0.63 V
    * - Worst state, Liberty clock energy
      - 10 x 3.6 + 16 x 0.1 = 37.6 mW
-     - 54 mA
+     - 60 mA
    * - Worst state, estimates
      - 10 x 1.5 + 6 x 0.1 = 15.6 mW
-     - 22 mA
+     - 25 mA
 
-The project's own drop check puts the 10 active macros at 1.5 mW in the positions farthest from the
-feed points and holds the slice to 0.5%. The top counts each slice at its own run's power.
+The project's own drop check puts the 10 active macros at 1.5 mW, in every choice of five blocks,
+and holds the slice to 0.5%. The top counts each slice at its own run's power.
 
 The top's drop is also run with one slice at its worst-state power and the other seven idle, once
 for each of the eight slice positions, and each run is held to the top's 2.0%. A slice whose traffic
