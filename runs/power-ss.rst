@@ -236,5 +236,6 @@ points file. The top's run started once the top was final and took 56 minutes at
 sign-off runs, one on the layouts of ``9c0efa4`` and two on those of ``1dacf89``, were stopped before
 their end once an own check had failed on those layouts; each had passed its timing checks. The
 slice's run went
-beside the first of them, at 4 and 10 cores, within the machine's memory. The release bars were
-not run on these layouts.
+beside the first of them, at 4 and 10 cores, within the machine's memory. A clone of ``c7c5771``
+whose build folder started empty, run through ``.ci/run``, built both levels' GDS byte for byte
+equal to the signed-off ones. The release bars were not run on these layouts.
