@@ -273,13 +273,32 @@ is still high in the cycle after ``reg_ack``, it is a new transfer. Only one tra
 at a time.
 
 The ``cfg_clk`` side takes ``reg_req`` at edge k and raises its request after it. When the transfer
-is performed at once, the acknowledge reaches the ``cfg_clk`` side within 5 ``clk`` periods of edge
-k and the wire delays of the request and the acknowledge. While a ``cfg_clk`` period is longer than
-that, ``reg_ack`` is high in the cycle after edge k+3 and you sample it at edge k+4. At the design
-clocks this leaves 1.3 ns for the two delays. While two periods are longer, you sample it at edge
-k+5, and otherwise at edge k+6. This holds for a command as well when the engine is idle. The
-``cfg_clk`` side then takes ``reg_req`` for the next transfer at edge k+6 at the earliest, once it
-has seen the acknowledge fall.
+is performed at once, the acknowledge reaches the ``cfg_clk`` side more than 4 and at most 5 ``clk``
+periods after edge k, plus the wire delays of the request and the acknowledge. Where it falls in
+that range depends on the phase of ``clk`` at edge k, which can change from one transfer to the
+next. When it arrives within one ``cfg_clk`` period of edge k, ``reg_ack`` is high in the cycle
+after edge k+3 and you sample it at edge k+4. When it arrives within two periods you sample it at
+edge k+5, and within three at edge k+6. This holds for a command as well when the engine is idle.
+The ``cfg_clk`` side then takes ``reg_req`` for the next transfer at edge k+6 at the earliest, once
+it has seen the acknowledge fall.
+
+The table gives the edges for a ``cfg_clk`` period P, a ``clk`` period T and the two wire delays
+together D. At the design clocks P is 6.75 T, so the first row holds while D is below 1.3 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - ``cfg_clk`` period
+     - ``reg_ack`` sampled at
+   * - P longer than 5T + D
+     - Edge k+4
+   * - P longer than 4T + D and at most 5T + D
+     - Edge k+4 or k+5, by the phase of ``clk`` at edge k
+   * - P at most 4T + D, 2P longer than 5T + D
+     - Edge k+5
+   * - 2P at most 5T + D
+     - Edge k+6 at the latest, while 3P is longer than 5T + D
 
 With the engine idle, a transfer completes within 12 ``cfg_clk`` cycles of ``reg_req`` or of the
 rise of ``cfg_rst_n``, whichever is later. After a core reset, it completes within 36 ``clk`` cycles

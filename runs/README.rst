@@ -309,6 +309,15 @@ did not produce the figure.
      - --
      - 0
      - 10,547
+   * - `register-ack-edges`_
+     - mpa_pool
+     - RTL simulation
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 .. _power-ss: power-ss.rst
 .. _slice-budgets: slice-budgets.rst
 .. _pool-routed-eco: pool-routed-eco.rst
@@ -335,3 +344,4 @@ did not produce the figure.
 .. _pool-equivalence: pool-equivalence.rst
 .. _handoff-views: handoff-views.rst
 .. _pool-spine-floorplan: pool-spine-floorplan.rst
+.. _register-ack-edges: register-ack-edges.rst
